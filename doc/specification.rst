@@ -1,0 +1,355 @@
+Window transition engine
+========================
+
+The window transition engine (``wte``) composes up to four window layers over
+a background color for one output of a 4K presentation switcher. It receives
+source lines for every layer on one 256-bit AXI4-Stream from the frame-store
+reader, scales each layer by bilinear interpolation, and blends the layers in
+order into a 32-bit AXI4-Stream for the display pipe at one pixel per clock.
+Layers can fly in, crossfade and wipe between sources. The parameters of a
+transition are written as two keyframes, and the engine interpolates between
+them once per frame.
+
+The number of layers is the top parameter ``LAYERS`` (4, or 3 after trial
+synthesis). Each layer owns one pixel FIFO macro (``fakeram_256x128``) and one
+key FIFO macro (``fakeram7_256x32``). The block is implemented flat in ASAP7 at
+a core clock of 1.0625 GHz (941 ps).
+
+The ports, registers and the contracts at the ports are given in the
+interface specification. This document gives the function bit-exactly, the
+pipeline, the clocking and the physical plan.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - color component (R, G, B)
+     - unsigned 10 bits
+   * - key
+     - unsigned 8 bits
+   * - alpha, fade, wipe factor
+     - unsigned, 0 to 1024 (11 bits), 1024 is opaque
+   * - interpolation phase
+     - unsigned 6 bits, weight of the second sample in 64ths
+   * - step
+     - unsigned fixed point with 12 fraction bits (source pixels per output pixel)
+   * - window position, wipe edge
+     - signed 14 bits (two's complement), output pixels
+   * - window size, crop position and size, raster size
+     - unsigned 13 bits, pixels
+
+Every division by a power of two rounds half up, that is
+``floor(x / 2^k + 1/2)``, computed as ``(x + 2^(k-1)) >> k`` with an
+arithmetic shift. Every result below is defined exactly, and the reference
+model (``model/``) computes the same bits.
+
+Per-frame parameters
+--------------------
+
+At each frame sync the keyframe unit computes a parameter set for every layer
+from its working keyframes and the transition progress ``t`` (0 to 1024).
+
+Keyframe interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each interpolated field ``p`` (window x and y, width and height, crop x, y,
+width and height, fade and wipe edge) has a start value ``p0`` and an end
+value ``p1``::
+
+    p = p0 + (((p1 - p0) * t + 512) >> 10)
+
+The fade is limited to 1024 after interpolation. The progress starts at 0 when
+an armed shadow set is copied, and after each frame sync's interpolation it
+advances by the transition rate, saturating at 1024.
+
+Window and clip
+~~~~~~~~~~~~~~~
+
+With raster width ``RW`` and height ``RH``, window position ``(x, y)`` and
+size ``(w, h)``, the visible part of the window is::
+
+    xs = max(x, 0)          xe = min(x + w, RW)
+    ys = max(y, 0)          ye = min(y + h, RH)
+
+A layer covers output pixel ``(c, r)`` when it is enabled, ``w``, ``h``,
+``cw`` and ``ch`` are not zero, ``xs <= c < xe`` and ``ys <= r < ye``. A layer
+that covers no pixel of the frame is idle for that frame, receives no fetch
+lines and stops its clocks.
+
+Steps and decimation
+~~~~~~~~~~~~~~~~~~~~
+
+The horizontal step is limited to 4 source columns per output pixel by
+horizontal decimation at the fetch. The decimation is ``D = 2^d``, with ``d``
+the least value from 0 to 7 for which ``cw <= 4 * w * D`` (7 where none
+is). The reader then sends every ``D``-th source column, and the engine sees a
+crop ``D`` times narrower. The steps are::
+
+    step_h = min(((cw * 8192) / (D * w) + 1) >> 1, 16384)
+    step_v = min(((ch * 8192) / h + 1) >> 1, 2^20 - 1)
+
+where ``/`` is integer division, so each step is ``crop / size`` rounded half
+up. The vertical step needs no limit of 4, because the reader selects the two
+source lines of every output line. The horizontal limit of 16384 is reached
+only when ``cw > 512 * w``.
+
+Fetch geometry
+~~~~~~~~~~~~~~
+
+The first visible window column and line are ``i0 = xs - x`` and
+``j0 = ys - y``. With ``NX = xe - xs`` and ``NY = ye - ys``::
+
+    acc_h0 = i0 * step_h                     first visible column, source position
+    k0     = acc_h0 >> 12                    first decimated column sent
+    f_h0   = acc_h0 & 4095                   its fraction
+    acc_l  = f_h0 + (NX - 1) * step_h        last visible column, relative to k0
+    M      = (acc_l >> 12) + 1 + (((acc_l >> 6) & 63) != 0)
+    acc_v0 = j0 * step_v
+
+For visible output line ``r`` (``ys <= r < ye``) the reader sends one fetch
+line of ``M`` columns. Column ``m`` of it (``0 <= m < M``) is source column
+``cx + (k0 + m) * D``. Each column carries the pixel pair of source lines
+``cy + (acc_v >> 12)`` and the line below it, where
+``acc_v = acc_v0 + (r - ys) * step_v``. A right neighbour or a lower line whose
+weight is zero is still part of the beat format, and its value does not matter.
+The last column is sent only when its weight is not zero, so a layer at 1:1
+needs exactly ``NX`` columns a line.
+
+Source columns or lines outside the stored source picture are the reader's
+concern (it repeats the edge pixel). The engine uses only the values it
+receives.
+
+Pixel arithmetic
+----------------
+
+Vertical interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the write side every component (R, G, B and key) of every column of a fetch
+line is interpolated between the upper pixel ``u`` and the lower pixel ``l``
+with the line's phase ``pv = (acc_v >> 6) & 63``::
+
+    v = (u * (64 - pv) + l * pv + 32) >> 6
+
+Horizontal interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For visible output column ``c`` the read side forms
+``acc = f_h0 + (c - xs) * step_h`` by accumulation, takes column
+``s = acc >> 12`` of the stored line and phase ``ph = (acc >> 6) & 63``, and
+interpolates every component between columns ``s`` and ``s + 1``::
+
+    q = (a * (64 - ph) + b * ph + 32) >> 6
+
+Where ``ph`` is zero, ``q`` is the value of column ``s`` and column ``s + 1``
+is not needed.
+
+Alpha
+~~~~~
+
+The interpolated key ``k`` maps to the key alpha, and the alpha of a covered
+pixel is the product of key alpha, fade ``f`` and wipe factor ``g``::
+
+    ka = (k * 1028 + 128) >> 8                     0 to 1024
+    a1 = (ka * f + 512) >> 10
+    a  = (a1 * g + 512) >> 10
+
+The soft-edge wipe is evaluated at the output column ``c``. With the wipe
+disabled ``g = 1024``. With it enabled, the wipe gain ``gain`` (0 to 1024,
+alpha per pixel) and the direction bit ``dir``::
+
+    dx = dir ? (edge - c) : (c - edge)
+    g  = min(max(dx * gain, 0), 1024)
+
+So with ``dir = 0`` the layer is hidden left of the edge and revealed to its
+right over a ramp of ``1024 / gain`` pixels. A layer that does not cover a
+pixel has alpha 0 there.
+
+Blend chain
+~~~~~~~~~~~
+
+Layer 0 is the bottom layer. Starting with the background color, each layer
+``n`` blends its pixel ``fg`` over the result ``bg`` of the layers below it,
+per component::
+
+    out = (a * fg + (1024 - a) * bg + 512) >> 10
+
+which equals ``bg + round(a * (fg - bg) / 1024)``. The output pixel is the
+result of the top layer.
+
+Output frame
+------------
+
+An output frame is ``RW`` by ``RH`` pixels in raster order. ``pixel_tuser``
+marks pixel (0, 0) and ``pixel_tlast`` the last pixel of each line. An output
+frame starts when the parameter set of a frame sync is complete and the
+previous output frame has been issued. Until the first frame sync after reset
+no pixel is sent.
+
+Throughput
+~~~~~~~~~~
+
+The pixel pipeline issues one pixel per clock when every covering layer holds
+the source words that the pixel needs and the output buffer has room. With
+``L`` layers at 1:1 the fetch stream limits the rate to ``3 / L`` pixels per
+clock, that is 750 pixels per 1,000 cycles at four layers and 1,000 with one
+layer. Above a horizontal step of about 2.3 every output pixel needs a new word
+of its layer, and reads and writes share the single SRAM port, so one layer at
+4:1 reaches about half a pixel per clock. The issue unit limits the reads of
+each layer to one in two cycles, so that its writes always get a port slot.
+The testbench prints the rates at 3:1 and 4:1.
+
+Latency
+~~~~~~~
+
+A pixel takes a fixed 17 cycles from the output position counter to the output
+register (15 at ``LAYERS = 3``), against a limit of 20. The limit is measured
+at the output register, which is the last register of the pipeline. A pixel
+then waits in the output buffer only while the display pipe holds
+``pixel_tready`` low, and reaches ``pixel_tdata`` one cycle after the output
+register when the buffer is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after the position counter
+     - registers
+   * - window test, clip, phase accumulators
+     - 1
+   * - SRAM address register
+     - 1
+   * - SRAM read, data registered with no logic in front
+     - 1
+   * - straddle mux
+     - 1
+   * - horizontal interpolation
+     - 2
+   * - alpha
+     - 2
+   * - blend, two registers per layer
+     - 2 x LAYERS
+   * - output register
+     - 1
+
+Layer ``n`` enters its blend stage ``2n`` cycles after layer 0, so its read
+path is issued ``2n`` cycles later by delaying its small control word rather
+than its 41-bit result.
+
+Layer FIFO
+----------
+
+A pixel word holds four 30-bit pixels in bits 119:0 (pixel ``i`` in bits
+``30i+29:30i``, R in the top ten bits). Bit 120 marks the last word of a line
+and bit 121 the first word of a frame, and bits 127:122 are zero. A key word
+holds four keys (key ``i`` in bits ``8i+7:8i``). Every line starts a new word,
+so a line of ``M`` columns takes ``ceil(M / 4)`` words. Both macros of a layer
+are addressed together, so each FIFO holds 256 words, or 1,024 pixels.
+
+The macros have one port. Reads have priority, because the pipeline has a
+fixed latency. Writes wait in a staging buffer of six words. The issue unit
+releases a pixel that needs a new word of layer ``n`` only if the pixel issued
+in the cycle before did not also need one, so that at most one read in two
+cycles reaches each port. It also holds back while any layer's staging buffer
+holds two words or more. A read issued before the hold reaches the port at
+most ``2n + 2`` cycles later, so for layer 3 up to eight more cycles pass in
+which at least half the port slots are free for writes. In those cycles at most
+six words arrive (three in any three cycles of a run, and one more where a
+line ends on a partly packed word), against at least four writes, so staging
+holds at most five words.
+
+Fetch space
+~~~~~~~~~~~
+
+Each layer keeps the count of words that every accepted beat will need, from
+the skid buffer through capture, interpolation, packing and staging, and drives
+its ``fetch_space`` bit high only while its free words cover that count plus
+the beats that the reader may still send after the bit falls (eight beats, six
+words, and one for a partly packed word). An accepted beat therefore always
+finds room in its layer, and a full layer never blocks another.
+
+Frames and keyframes
+--------------------
+
+The controller writes a transition into the shadow registers and then sets the
+arm bit. At the next frame sync the keyframe unit copies an armed shadow set
+into the working registers, clears the arm bit and restarts the progress at 0.
+Any write to a shadow register while the set is armed clears the arm bit in the
+same access, so a set that is being changed is not copied until it is armed
+again. A shadow write in the cycle of the copy takes effect after it.
+
+On each frame sync the keyframe unit computes the next parameter set of every
+layer into a pending bank, with one shared multiplier and a serial divider. It
+finishes within 1,000 cycles of the frame sync. The write side of a layer takes
+the pending set when it has received every line of its current frame, and
+expects ``fetch_tuser`` on the first beat that follows. The read side and the
+issue unit take it at the start of the output frame. A side that reaches its
+frame boundary before the pending set is complete waits there. A waiting write
+side holds its ``fetch_space`` bit low, and so holds only its own layer.
+
+A frame sync that arrives while the pending set of the previous frame sync has
+not yet been taken by all of its users is an overrun. It is counted in the
+overrun register and is otherwise ignored: no copy, no computation and no
+progress step. In normal operation the output is issued faster than the
+display consumes it, so frame syncs arrive after the output frame is issued.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func period
+     - shift period
+     - contents
+   * - core_clk
+     - 941 ps
+     - 10 ns
+     - every register except the register port front end
+   * - reg_clk
+     - 10 ns
+     - 10 ns
+     - request capture, handshake synchronizer, read data register
+
+The clocks are asynchronous. The only crossing is the register port handshake:
+the request is synchronized into core_clk and the acknowledge back into
+reg_clk by two-flop synchronizers, and address, write data and read data cross
+as held data qualified by them. Every crossing path is bounded by
+``set_max_delay`` of one core_clk period. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in both modes. Setup is signed off at SS (0.63 V, 100 C) and
+hold at SS and FF, with 5% OCV on cells and nets and 10% on the SRAMs, which
+have a typical view only.
+
+Each domain has its own active-low reset, asserted asynchronously at the pin
+and released through a reset synchronizer in its own domain. Behind the
+synchronizer, registers are reset synchronously from replicated reset
+registers, because no ASAP7 scan flop has an asynchronous reset. Valid bits
+and control state are reset, datapath registers are not. Every clock gate is
+open while its domain is in reset. The handshake outputs ``fetch_tready``,
+``fetch_space``, ``pixel_tvalid`` and ``reg_ack`` take their reset one stage
+ahead of the logic behind them and are released after it. The reset lengths and
+the effect of each reset alone are given in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - case analysis
+     - use
+   * - func
+     - constraints/wte_func.sdc
+     - scan_en = 0
+     - normal operation
+   * - shift
+     - constraints/wte_shift.sdc
+     - scan_en = 1
+     - scan shift at 100 MHz on both clocks
+
+Clock gates are explicit ICG wrappers, one for each register group with a
+common enable (pipeline stage valid, capture enable, register write). Their
+test enable is ``scan_en``. Idle layers stop their clocks entirely.
