@@ -249,8 +249,8 @@ Fetch space contract
 The reader sends beats in runs. A run is one to four consecutive beats to one
 layer. The reader obeys these rules:
 
-1. A run to layer ``n`` starts only while ``fetch_space[n]`` is high or within
-   four cycles after it falls.
+1. A run to layer ``n`` starts only while ``fetch_space[n]`` is high or in one
+   of the four cycles after the last cycle in which it was high.
 2. Whenever a layer that still has beats of the current frame to send has its
    bit high, the reader sends to such a layer within 64 cycles. It never waits
    on a layer whose bit is low while another such layer has its bit high.
@@ -261,7 +261,8 @@ Apart from these rules the order of layers and runs is free. Under them every
 beat is accepted in the cycle it is presented, so ``fetch_tready`` stays high
 except in reset. A reader that breaks rule 1 or 3 may find ``fetch_tready`` low:
 the beat then waits in the skid buffer until its layer has room or has its
-next parameter set, and no beat is lost, but every layer waits meanwhile.
+next parameter set, and no beat is lost, but every layer waits meanwhile, and
+may wait for ever if the output needs words of another layer.
 
 ``fetch_space[n]`` is low while layer ``n`` waits for its next parameter set,
 including every cycle from reset until the first parameter set after it that
@@ -289,8 +290,10 @@ has been issued. With every layer idle, its first pixel is valid within 1,024
 cycles of the pulse.
 
 A frame sync that arrives while the previous parameter set has not yet been
-taken by the read side and by the write side of every layer is an overrun. It
-increments the overrun count and has no other effect.
+taken by the read side and by the write side of every layer, including while
+it is still being computed, is an overrun. It increments the overrun count and
+has no other effect. A layer with no fetch lines in a frame takes the set at
+once.
 
 Register port
 -------------
@@ -300,8 +303,9 @@ The port is a four-phase handshake on reg_clk. The controller raises
 them until ``reg_ack`` is high. The block performs the access in core_clk and
 raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is
 high. The controller then lowers ``reg_req``, and the block lowers ``reg_ack``.
-The next request may be raised once ``reg_ack`` is low. An access takes about
-three reg_clk cycles in each direction.
+The next request may be raised once ``reg_ack`` is low. ``reg_ack`` rises four
+to five reg_clk cycles after ``reg_req`` and falls two cycles after ``reg_req``
+falls.
 
 Registers
 ~~~~~~~~~
@@ -419,10 +423,14 @@ into the working registers at a frame sync after the arm bit is set. Layer
      - STEP_V
      - ro
      - bits 19:0 step_v
+   * - 0x25
+     - FETCH_ORIGIN
+     - ro
+     - bits 12:0 crop x, bits 28:16 crop y, as interpolated for the frame
 
-The fetch geometry registers (0x20 to 0x24) show the most recent parameter set
-once it is complete. While STATUS bit 1 is set, each of them returns either its
-old or its new value.
+The fetch geometry registers (0x20 to 0x25) show the most recent parameter set
+once it is complete, and read 0 for a layer that is idle in that frame. While
+STATUS bit 1 is set, each of them returns either its old or its new value.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -435,6 +443,10 @@ Ordering rules
 * A write of 1 to ARM in the same cycle as a frame sync takes effect after the
   copy decision, so the set is copied at the next frame sync.
 * Reads of the working registers return the values of the last copy.
+* The copy takes place at the core_clk edge after the one that samples
+  ``frame_sync``.
+* A fetch error in the cycle of a clearing write to STATUS leaves the bit set.
+  An overrun in the cycle of a clearing write to OVERRUN leaves a count of 1.
 
 Resets
 ------
@@ -453,15 +465,16 @@ core reset, and ``reg_ack`` is low during either reset.
      - outputs released
    * - core_rst_n
      - 8 core_clk cycles and 3 reg_clk cycles
-     - from the first core_clk rising edge after the fall
+     - from the first core_clk rising edge after the fall, and reg_ack from the
+       third reg_clk rising edge
      - fetch_tready from the 4th to the 8th core_clk rising edge after the rise
    * - reg_rst_n
      - 4 reg_clk cycles
      - from the first reg_clk rising edge after the fall
      - the next request is taken from the 3rd reg_clk rising edge after the rise
 
-The logic behind the ports is reset from the second rising edge after the
-fall, so no transfer completes at an edge where that logic is in reset. A beat
+The logic behind the ports in the core domain is reset from the second rising
+edge after the fall, so no transfer completes at an edge where that logic is in reset. A beat
 or pixel that completes at the first edge is lost in the reset.
 
 A core reset clears the layers, the FIFOs, the output buffer, every register

@@ -186,8 +186,10 @@ Output frame
 
 An output frame is ``RW`` by ``RH`` pixels in raster order. ``pixel_tuser``
 marks pixel (0, 0) and ``pixel_tlast`` the last pixel of each line. An output
-frame starts when the parameter set of a frame sync is complete and the
-previous output frame has been issued. Until the first frame sync after reset
+frame starts when the parameter set of a frame sync is complete, the previous
+output frame has been issued, and at least 16 cycles have passed since the
+first pixel of that frame, so that the later pipeline stages still hold its
+parameters. Until the first frame sync after reset
 no pixel is sent.
 
 Throughput
@@ -199,9 +201,10 @@ the source words that the pixel needs and the output buffer has room. With
 clock, that is 750 pixels per 1,000 cycles at four layers and 1,000 with one
 layer. Above a horizontal step of about 2.3 every output pixel needs a new word
 of its layer, and reads and writes share the single SRAM port, so one layer at
-4:1 reaches about half a pixel per clock. The issue unit limits the reads of
-each layer to one in two cycles, so that its writes always get a port slot.
-The testbench prints the rates at 3:1 and 4:1.
+4:1 reaches about half a pixel per clock (868, 666 and 499 pixels per 1,000
+cycles at steps of 2.3, 3 and 4). At most one read starts for each layer in any
+two consecutive cycles, so that its writes always get a port slot. The
+testbench prints the rates at 3:1 and 4:1.
 
 Latency
 ~~~~~~~
@@ -220,9 +223,9 @@ register when the buffer is empty.
      - registers
    * - window test, clip, phase accumulators
      - 1
-   * - SRAM address register
+   * - SRAM access (the macro registers the address)
      - 1
-   * - SRAM read, data registered with no logic in front
+   * - SRAM read data, registered with no logic in front
      - 1
    * - straddle mux
      - 1
@@ -250,16 +253,16 @@ so a line of ``M`` columns takes ``ceil(M / 4)`` words. Both macros of a layer
 are addressed together, so each FIFO holds 256 words, or 1,024 pixels.
 
 The macros have one port. Reads have priority, because the pipeline has a
-fixed latency. Writes wait in a staging buffer of six words. The issue unit
-releases a pixel that needs a new word of layer ``n`` only if the pixel issued
-in the cycle before did not also need one, so that at most one read in two
-cycles reaches each port. It also holds back while any layer's staging buffer
-holds two words or more. A read issued before the hold reaches the port at
-most ``2n + 2`` cycles later, so for layer 3 up to eight more cycles pass in
-which at least half the port slots are free for writes. In those cycles at most
-six words arrive (three in any three cycles of a run, and one more where a
-line ends on a partly packed word), against at least four writes, so staging
-holds at most five words.
+fixed latency. Writes wait in a staging buffer of six words. The read side
+keeps a window of up to two words ahead of the current pixel and prefetches
+into it whenever the next word is written, so line ends cost no cycle. At most
+one read starts for each layer in any two consecutive cycles, and the reads of
+a layer stop while its staged words plus its reads not yet at the port number
+four. A layer then receives at most one word a cycle (lines of up to nine
+columns bring one word a beat), and every cycle without a read is a write
+slot, so the staging buffer holds at most five words. A pixel that needs a
+word which is not yet read waits in the issue unit, which holds every layer's
+current position.
 
 Fetch space
 ~~~~~~~~~~~
@@ -267,8 +270,10 @@ Fetch space
 Each layer keeps the count of words that every accepted beat will need, from
 the skid buffer through capture, interpolation, packing and staging, and drives
 its ``fetch_space`` bit high only while its free words cover that count plus
-the beats that the reader may still send after the bit falls (eight beats, six
-words, and one for a partly packed word). An accepted beat therefore always
+the beats that the reader may still send after the bit falls. The reader sees
+the registered bit up to four cycles late and may then start a run of four,
+and the bit itself lags the count by two beats, so ten beats of one word each
+are kept in hand, and one word more for a partly packed word. An accepted beat therefore always
 finds room in its layer, and a full layer never blocks another.
 
 Frames and keyframes
@@ -284,15 +289,16 @@ again. A shadow write in the cycle of the copy takes effect after it.
 On each frame sync the keyframe unit computes the next parameter set of every
 layer into a pending bank, with one shared multiplier and a serial divider. It
 finishes within 1,000 cycles of the frame sync. The write side of a layer takes
-the pending set when it has received every line of its current frame, and
-expects ``fetch_tuser`` on the first beat that follows. The read side and the
+the pending set when every line of its current frame has been received and
+packed (a layer with no fetch lines takes it at once), and expects ``fetch_tuser`` on the first beat that follows. The read side and the
 issue unit take it at the start of the output frame. A side that reaches its
 frame boundary before the pending set is complete waits there. A waiting write
 side holds its ``fetch_space`` bit low, and so holds only its own layer.
 
 A frame sync that arrives while the pending set of the previous frame sync has
-not yet been taken by all of its users is an overrun. It is counted in the
-overrun register and is otherwise ignored: no copy, no computation and no
+not yet been taken by all of its users is an overrun, including while
+that set is still being computed. It is counted in the overrun register and is
+otherwise ignored: no copy, no computation and no
 progress step. In normal operation the output is issued faster than the
 display consumes it, so frame syncs arrive after the output frame is issued.
 
@@ -331,7 +337,10 @@ registers, because no ASAP7 scan flop has an asynchronous reset. Valid bits
 and control state are reset, datapath registers are not. Every clock gate is
 open while its domain is in reset. The handshake outputs ``fetch_tready``,
 ``fetch_space``, ``pixel_tvalid`` and ``reg_ack`` take their reset one stage
-ahead of the logic behind them and are released after it. The reset lengths and
+ahead of the logic behind them and are released after it. The one gate that is
+not opened by reset is the register port's capture gate, because the held
+address and data must stay stable while the core domain can still see the
+request, and the registers behind it have no reset. The reset lengths and
 the effect of each reset alone are given in the interface specification.
 
 .. list-table::
@@ -352,4 +361,6 @@ the effect of each reset alone are given in the interface specification.
 
 Clock gates are explicit ICG wrappers, one for each register group with a
 common enable (pipeline stage valid, capture enable, register write). Their
-test enable is ``scan_en``. Idle layers stop their clocks entirely.
+test enable is ``scan_en``. An idle layer stops the clocks of its write path,
+FIFO, read path and alpha. Its blend stage keeps running, because it passes
+the color of the layers below.

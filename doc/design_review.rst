@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each finding below was shown with a concrete failing case, and the plan was
+changed to remove it. The last column names the test or run that covers the
+finding in this repository. Bench runs are the plusargs entries of
+``design.json`` (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With a single ``fetch_tready`` for all layers and FIFOs shorter than a
+       line, a reader that sends layer 0's whole line first fills layer 0 after
+       about 340 beats, and pixel (0, 0) then waits for layer 1 forever.
+       Windows side by side, a window that starts low on the screen and
+       next-frame beats that wait for the commit hang the same way.
+     - A ``fetch_space`` bit per layer. The reader sends runs of at most four
+       beats only to a layer whose bit is high, so a full or waiting layer
+       never blocks another.
+     - test=geometry (side by side, starting low), test=frames (next-frame
+       beats early), each with the progress watchdog
+   * - R2
+     - high
+     - A synchronous reset does not reach registers behind a closed clock gate,
+       so a stopped layer keeps stale FIFO words through a core reset.
+     - Every clock gate is open while its domain is in reset. The minimum
+       reset length counts the gate latch and the reset replicas.
+     - test=resets (core reset with a disabled layer holding words, then
+       enabled and compared), four-state Icarus run from power-up
+   * - R3
+     - high
+     - Two staging words and a ready margin that ignores beats in flight
+       overflow a nearly full FIFO, or make ready fall every fourth beat,
+       which gives 2,290 to 2,400 against the required 3,000.
+     - Staging of six words, and ``fetch_space`` counts every accepted beat
+       until its words are written, with ten beats kept in hand.
+     - test=workload (runs of one and four beats, no stall cycle), staging and
+       FIFO overflow assertions in the RTL
+   * - R4
+     - high
+     - A registered ``pixel_tready`` advances the output register one edge
+       late, dropping a pixel when ready falls and repeating one when it rises.
+     - ``pixel_tready`` drives the output register's load and the buffer's
+       read pointer directly, and a registered copy returns credits.
+     - test=display (random and every-cycle ready, every pixel checked once);
+       the ``pixel_tready`` path is timed against its 538 ps
+   * - R5
+     - medium
+     - A frame sync between the crop write and the size write commits a new
+       crop with an old size, a step of 16, and the FIFO hangs on the line
+       tail.
+     - Shadow sets are copied only at a frame sync after the arm bit is set,
+       and a write to an armed set clears the arm bit. Steps are limited in
+       the keyframe unit and in the model.
+     - test=registers (crop and size in both orders around the frame sync)
+   * - R6
+     - medium
+     - With a registered ready and a synchronous reset, a beat is accepted at
+       the edge where the skid buffer is reset. ``pixel_tvalid`` does the
+       same.
+     - The handshake outputs take their reset one stage ahead of the logic
+       behind them and are released after it.
+     - test=resets (each reset at every cycle of a burst, port assertions)
+   * - R7
+     - medium
+     - With the display at 0.56 pixel per clock a pixel waits about 44 cycles
+       from the position counter to the port, against the 20-cycle limit if
+       measured there.
+     - The limit is measured at the output register, a fixed 17 cycles.
+     - latency assertion in the RTL, test=display at the 4K60 average rate
+   * - R8
+     - medium
+     - One layer at 4:1 needs a new word for every output pixel, and writes
+       share the port, so the rate falls to about 845 per 1,000 cycles. A
+       zoom from a tenth of full size needs a step of 10.
+     - The horizontal step is limited to 4 by decimation at the fetch. The
+       specification states the rate against the step.
+     - test=scaling (rates at 3:1 and 4:1 printed)
+   * - R9
+     - medium
+     - Bands beside the end macros and channels less their halos leave rows
+       under 14 um, which get no taps. Keeping 14 um everywhere needed 204 um
+       in a 190 um core.
+     - The end macros stand against the core edges, the skid and output
+       buffers move to the north corners, and channel rows are 14 um between
+       halos.
+     - ``signoff run --early`` on the placed database (taps), and the
+       floorplan check of row lengths beside each macro
+   * - R10
+     - high if LAYERS = 3
+     - At three layers and 1:1 a run of beats fills the SRAM port exactly, and
+       runs of 16 beats gave 2,027 against 3,000.
+     - Runs of at most four beats, and the port budget stated for both layer
+       counts.
+     - not run: ``LAYERS = 4`` was kept, and the bench may not override the
+       parameter
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - One layer at step 4 with a full FIFO reads a new word every cycle, and
+       reads have priority, so its writes get no port slot. The reader refills
+       the freed words with four-beat runs and the staging buffer overflows.
+     - At most one read starts for a layer in any two consecutive cycles, and
+       its reads stop while its staged words plus its reads in flight number
+       four. Staging holds six words, and at most five are ever used.
+     - test=scaling (step 4, full FIFO, four-beat runs), staging assertion
+   * - S2
+     - medium
+     - After a layer's last beat of a frame, the reader may continue with the
+       next frame's beats, which need a parameter set that does not exist
+       yet. They back up into the skid buffer and block every layer.
+     - The fetch contract makes the reader wait eight cycles after a layer's
+       last beat of a frame and then send only while its bit is high. The
+       write side holds the bit low until it has the next parameter set.
+     - test=frames
+   * - S3
+     - high
+     - A reader that obeys every stated rule but waits for a layer whose bit
+       is low, while another layer has data to send, deadlocks the engine.
+     - The fetch contract requires the reader to serve a layer with its bit
+       high within 64 cycles and never to wait on a layer whose bit is low
+       while another has its bit high.
+     - test=geometry (whole lines of one layer before the other)
+   * - S4
+     - high
+     - Timing is signed off with the reserved M7 tracks empty, but the chip
+       fills them with switching buses, which add sidewall coupling to every
+       M7 wire of the block.
+     - Setup and hold are also to be timed on a copy of the layout with
+       wires on every reserved M7 track, before and after the leakage ECO.
+     - not built yet: planned for the routed database
+   * - S5
+     - medium
+     - Limiting the step to 4 shows only part of the crop when a window is
+       under a quarter of its crop size, such as a fly-in from 480 x 270.
+     - The horizontal step is limited by decimation at the fetch, so the whole
+       crop is shown. The vertical step has no limit of 4, because the reader
+       selects the lines.
+     - test=scaling (window an eighth of its crop)
+   * - S6
+     - medium
+     - A controller that changes an armed shadow set before the frame sync
+       has the sync copy a half-written transition.
+     - Any write to an armed shadow set clears the arm bit in the same access.
+     - test=registers

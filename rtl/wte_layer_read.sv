@@ -1,0 +1,409 @@
+module wte_layer_read #(
+  parameter int INDEX = 0
+) (
+  input  logic          clock,
+  input  logic          reset,
+  input  logic          scan_enable,
+
+  input  logic               next_active,
+  input  logic [12:0]        next_column_start,
+  input  logic [12:0]        next_column_end,
+  input  logic [12:0]        next_line_start,
+  input  logic [12:0]        next_line_end,
+  input  logic [14:0]        next_step,
+  input  logic [11:0]        next_phase_start,
+  input  logic [10:0]        next_fade,
+  input  logic signed [13:0] next_wipe_edge,
+  input  logic [10:0]        next_wipe_gain,
+  input  logic               next_wipe_direction,
+  input  logic               next_wipe_enable,
+  input  logic          take,
+  output logic          active,
+  output logic [10:0]   fade,
+  output logic [10:0]   wipe_gain,
+  output logic          wipe_enable,
+
+  input  logic          issue,
+  input  logic          load,
+  input  logic [12:0]   column,
+  input  logic [12:0]   column_next,
+  input  logic [12:0]   line_next,
+  input  logic          last_column,
+  input  logic          frame_first,
+  output logic          ready,
+
+  input  logic [8:0]    written,
+  input  logic [2:0]    staged,
+  output logic          port_read,
+  input  logic [121:0]  pixel_data,
+  input  logic [31:0]   key_data,
+
+  output logic          covered,
+  output logic          first,
+  output logic [10:0]   distance,
+  output logic [9:0]    red,
+  output logic [9:0]    green,
+  output logic [9:0]    blue,
+  output logic [7:0]    key,
+  output logic          busy
+);
+
+  // slot positions after the issue cycle
+  localparam int PORT = 2 * INDEX + 1;
+  localparam int DATA = 2 * INDEX + 2;
+  localparam int WINDOW = 2 * INDEX + 3;
+
+  // Reads of this layer stop while its staged words and its reads not yet at
+  // the port number four, which keeps the staging buffer at five words.
+  localparam int READ_LIMIT = 4;
+
+  typedef struct packed {
+    logic [1:0]  pixel;
+    logic [5:0]  phase;
+    logic        older;
+    logic [10:0] distance;
+    logic        line_last;
+    logic        straddle;
+  } slot_t;
+
+  // parameter set of the output frame
+  logic                params_clock;
+  logic [12:0]         column_start;
+  logic [12:0]         column_end;
+  logic [12:0]         line_start;
+  logic [12:0]         line_end;
+  logic [14:0]         step;
+  logic [11:0]         phase_start;
+  logic signed [13:0]  wipe_edge;
+  logic                wipe_direction;
+
+  wte_clock_gate u_params_gate (
+    .clock       (clock),
+    .enable      (take),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (params_clock)
+  );
+
+  always_ff @(posedge params_clock) begin
+    if (reset) begin
+      active <= 1'b0;
+    end else begin
+      active <= next_active;
+    end
+  end
+
+  always_ff @(posedge params_clock) begin
+    column_start <= next_column_start;
+    column_end <= next_column_end;
+    line_start <= next_line_start;
+    line_end <= next_line_end;
+    step <= next_step;
+    phase_start <= next_phase_start;
+    fade <= next_fade;
+    wipe_edge <= next_wipe_edge;
+    wipe_gain <= next_wipe_gain;
+    wipe_direction <= next_wipe_direction;
+    wipe_enable <= next_wipe_enable;
+  end
+
+  // candidate pixel
+  logic        line_inside;
+  logic        column_inside;
+  logic [13:0] position;
+  logic [8:0]  word;
+  logic [8:0]  reads;
+  logic        read_previous;
+  logic [2:0]  reads_pending;
+
+  logic        covers;
+  logic [1:0]  pixel_index;
+  logic [5:0]  phase;
+  logic        straddle;
+  logic [1:0]  window_count;
+  logic        read_hold;
+  logic        read;
+  logic        held;
+  logic        fetched;
+
+  // window_count is the number of words read at or after the candidate's word
+  assign covers = active & line_inside & column_inside;
+  assign pixel_index = position[13:12];
+  assign phase = position[11:6];
+  assign straddle = (pixel_index == 2'd3) & (phase != 6'd0);
+  assign window_count = reads[1:0] - word[1:0];
+  assign read_hold = ({1'b0, staged} + {1'b0, reads_pending}) >= 4'(READ_LIMIT);
+  assign read = (written != reads) & (window_count != 2'd2) & !read_previous & !read_hold;
+  assign held = (window_count == 2'd2) | ((window_count == 2'd1) & !straddle);
+  assign fetched = read & ((window_count == 2'd1) | !straddle);
+  assign ready = !covers | held | fetched;
+
+  // next candidate
+  logic        column_inside_next;
+  logic        line_inside_next;
+  logic        continues;
+  logic [14:0] position_sum;
+  logic [13:0] position_next;
+  logic [8:0]  word_next;
+
+  assign column_inside_next = (column_next >= column_start) & (column_next < column_end);
+  assign line_inside_next = (line_next >= line_start) & (line_next < line_end);
+  assign continues = column_inside_next & !last_column;
+  assign position_sum = {1'b0, position} + step;
+
+  assign position_next = (covers & continues) ? position_sum[13:0] : {2'b00, phase_start};
+  assign word_next = !covers ? word
+                   : continues ? word + 9'(position_sum[14])
+                   : word + 9'd1 + 9'(straddle);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      line_inside <= 1'b0;
+      column_inside <= 1'b0;
+      position <= '0;
+      word <= '0;
+      reads <= '0;
+      read_previous <= 1'b0;
+      reads_pending <= '0;
+    end else begin
+      reads <= reads + 9'(read);
+      read_previous <= read;
+      reads_pending <= reads_pending + 3'(read) - 3'(port_read);
+      if (load) begin
+        line_inside <= line_inside_next;
+        column_inside <= column_inside_next;
+        position <= {2'b00, phase_start};
+      end else if (issue) begin
+        line_inside <= line_inside_next;
+        column_inside <= column_inside_next;
+        position <= position_next;
+        word <= word_next;
+      end
+    end
+  end
+
+  // slot of the issue cycle
+  slot_t       slot;
+  logic signed [15:0] offset;
+
+  assign offset = wipe_direction ? (16'(wipe_edge) - $signed({3'b000, column}))
+                                 : ($signed({3'b000, column}) - 16'(wipe_edge));
+
+  assign slot.pixel = pixel_index;
+  assign slot.phase = phase;
+  assign slot.older = (window_count == 2'd2) | ((window_count == 2'd1) & read);
+  assign slot.line_last = !continues;
+  assign slot.straddle = straddle;
+  assign slot.distance = (offset <= 16'sd0) ? 11'd0
+                       : (offset >= 16'sd1024) ? 11'd1024
+                       : offset[10:0];
+
+  // slot line to the window
+  // Layer n blends 2n cycles after layer 0, so its slots wait those cycles
+  // here, ahead of the SRAM, where they are narrow.
+  logic [WINDOW:1] line_read;
+  logic [WINDOW:1] line_covered;
+  logic [WINDOW:1] line_first;
+  slot_t           line_slot [WINDOW:1];
+  logic            line_clock;
+  logic            line_enable;
+
+  assign line_enable = (issue & covers) | (|line_covered[WINDOW-1:1]);
+
+  wte_clock_gate u_line_gate (
+    .clock       (clock),
+    .enable      (line_enable),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (line_clock)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      line_read <= '0;
+      line_covered <= '0;
+      line_first <= '0;
+    end else begin
+      line_read <= {line_read[WINDOW-1:1], read};
+      line_covered <= {line_covered[WINDOW-1:1], issue & covers};
+      line_first <= {line_first[WINDOW-1:1], issue & frame_first};
+    end
+  end
+
+  always_ff @(posedge line_clock) begin
+    line_slot[1] <= slot;
+    for (int k = 2; k <= WINDOW; k++) begin
+      line_slot[k] <= line_slot[k-1];
+    end
+  end
+
+  assign port_read = line_read[PORT];
+
+  // two-word read window
+  logic         window_clock;
+  logic [121:0] newer_pixels;
+  logic [31:0]  newer_keys;
+  logic [121:0] older_pixels;
+  logic [31:0]  older_keys;
+
+  wte_clock_gate u_window_gate (
+    .clock       (clock),
+    .enable      (line_read[DATA]),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    newer_pixels <= pixel_data;
+    newer_keys <= key_data;
+    older_pixels <= newer_pixels;
+    older_keys <= newer_keys;
+  end
+
+  // straddle mux
+  slot_t       window_slot;
+  logic [37:0] near_sample;
+  logic [37:0] far_sample;
+  logic [1:0]  far_index;
+
+  assign window_slot = line_slot[WINDOW];
+  assign far_index = window_slot.pixel + 2'd1;
+
+  function automatic logic [37:0] sample(input logic [121:0] pixels, input logic [31:0] keys,
+                                         input logic [1:0] index);
+    return {pixels[30 * index +: 30], keys[8 * index +: 8]};
+  endfunction
+
+  assign near_sample = window_slot.older ? sample(older_pixels, older_keys, window_slot.pixel)
+                                         : sample(newer_pixels, newer_keys, window_slot.pixel);
+  assign far_sample = (window_slot.phase == 6'd0) ? near_sample
+                    : (window_slot.older & (window_slot.pixel != 2'd3)) ? sample(older_pixels, older_keys, far_index)
+                    : sample(newer_pixels, newer_keys, far_index);
+
+  // horizontal interpolation
+  logic              pair_clock;
+  logic              pair_covered;
+  logic              pair_first;
+  logic [37:0]       pair_near;
+  logic [37:0]       pair_far;
+  logic [5:0]        pair_phase;
+  logic [10:0]       pair_distance;
+
+  logic              difference_clock;
+  logic              difference_covered;
+  logic              difference_first;
+  logic [9:0]        base [4];
+  logic signed [10:0] difference [4];
+  logic [5:0]        difference_phase;
+  logic [10:0]       difference_distance;
+
+  logic              result_clock;
+  logic [9:0]        result [4];
+  logic [10:0]       result_distance;
+
+  wte_clock_gate u_pair_gate (
+    .clock       (clock),
+    .enable      (line_covered[WINDOW]),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (pair_clock)
+  );
+
+  wte_clock_gate u_difference_gate (
+    .clock       (clock),
+    .enable      (pair_covered),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (difference_clock)
+  );
+
+  wte_clock_gate u_result_gate (
+    .clock       (clock),
+    .enable      (difference_covered),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pair_covered <= 1'b0;
+      pair_first <= 1'b0;
+      difference_covered <= 1'b0;
+      difference_first <= 1'b0;
+      covered <= 1'b0;
+      first <= 1'b0;
+    end else begin
+      pair_covered <= line_covered[WINDOW];
+      pair_first <= line_first[WINDOW];
+      difference_covered <= pair_covered;
+      difference_first <= pair_first;
+      covered <= difference_covered;
+      first <= difference_first;
+    end
+  end
+
+  always_ff @(posedge pair_clock) begin
+    pair_near <= near_sample;
+    pair_far <= far_sample;
+    pair_phase <= window_slot.phase;
+    pair_distance <= window_slot.distance;
+  end
+
+  // lanes: red, green, blue, key
+  function automatic logic [9:0] lane(input logic [37:0] value, input int index);
+    logic [9:0] field;
+    case (index)
+      0: field = value[37:28];
+      1: field = value[27:18];
+      2: field = value[17:8];
+      default: field = {2'b00, value[7:0]};
+    endcase
+    return field;
+  endfunction
+
+  always_ff @(posedge difference_clock) begin
+    for (int i = 0; i < 4; i++) begin
+      base[i] <= lane(pair_near, i);
+      difference[i] <= $signed({1'b0, lane(pair_far, i)}) - $signed({1'b0, lane(pair_near, i)});
+    end
+    difference_phase <= pair_phase;
+    difference_distance <= pair_distance;
+  end
+
+  always_ff @(posedge result_clock) begin
+    for (int i = 0; i < 4; i++) begin
+      result[i] <= 10'((($signed({1'b0, base[i], 6'b000000}) + difference[i] * $signed({1'b0, difference_phase})
+                        + 18'sd32) >>> 6));
+    end
+    result_distance <= difference_distance;
+  end
+
+  assign red = result[0];
+  assign green = result[1];
+  assign blue = result[2];
+  assign key = result[3][7:0];
+  assign distance = result_distance;
+
+  assign busy = (|line_read) | (|line_covered) | pair_covered | difference_covered | covered;
+
+  // checks
+  logic last_word_mark;
+
+  assign last_word_mark = (window_slot.older & !window_slot.straddle) ? older_pixels[120] : newer_pixels[120];
+
+  always @(posedge clock) begin
+    if (!reset) begin
+      assert (window_count != 2'd3)
+        else $error("layer %0d: read window holds three words", INDEX);
+      assert (!(issue & covers) | held | fetched)
+        else $error("layer %0d: pixel issued without its words", INDEX);
+      assert (!(line_covered[WINDOW] & window_slot.line_last) | last_word_mark)
+        else $error("layer %0d: last pixel of a line is not on the last word of the line", INDEX);
+      assert (reads_pending <= 3'(INDEX + 1))
+        else $error("layer %0d: more reads in flight than the read limit allows", INDEX);
+    end
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+module wte_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
+
+  always_ff @(posedge clock) begin
+    sync_stage1 <= data_in;
+    sync_stage2 <= sync_stage1;
+  end
+
+  assign data_out = sync_stage2;
+
+endmodule
