@@ -1,0 +1,2 @@
+read_db $::env(PLACED_ODB)
+write_verilog $::env(NETLIST)
