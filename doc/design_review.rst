@@ -29,7 +29,7 @@ First review
      - A ``fetch_space`` bit per layer. The reader sends runs of at most four
        beats only to a layer whose bit is high, so a full or waiting layer
        never blocks another.
-     - test=geometry (side by side, starting low), test=frames (next-frame
+     - test=windows (side by side, starting low), test=frames (next-frame
        beats early), each with the progress watchdog
    * - R2
      - high
@@ -37,7 +37,7 @@ First review
        so a stopped layer keeps stale FIFO words through a core reset.
      - Every clock gate is open while its domain is in reset. The minimum
        reset length counts the gate latch and the reset replicas.
-     - test=resets (core reset with a disabled layer holding words, then
+     - test=reset_core (core reset with a disabled layer holding words, then
        enabled and compared), four-state Icarus run from power-up
    * - R3
      - high
@@ -54,8 +54,9 @@ First review
        late, dropping a pixel when ready falls and repeating one when it rises.
      - ``pixel_tready`` drives the output register's load and the buffer's
        read pointer directly, and a registered copy returns credits.
-     - test=display (random and every-cycle ready, every pixel checked once);
-       the ``pixel_tready`` path is timed against its 538 ps
+     - test=windows and test=transition (random ready and the 4K60 rate,
+       every pixel checked once); the ``pixel_tready`` path is timed against
+       its 538 ps
    * - R5
      - medium
      - A frame sync between the crop write and the size write commits a new
@@ -64,7 +65,8 @@ First review
      - Shadow sets are copied only at a frame sync after the arm bit is set,
        and a write to an armed set clears the arm bit. Steps are limited in
        the keyframe unit and in the model.
-     - test=registers (crop and size in both orders around the frame sync)
+     - test=commit_race (crop and size in both orders, one write at every
+       cycle offset around the frame sync)
    * - R6
      - medium
      - With a registered ready and a synchronous reset, a beat is accepted at
@@ -72,14 +74,16 @@ First review
        same.
      - The handshake outputs take their reset one stage ahead of the logic
        behind them and are released after it.
-     - test=resets (each reset at every cycle of a burst, port assertions)
+     - test=reset_core, test=reset_reg and test=reset_both (each reset at
+       every cycle of a burst and of a register transfer, port assertions)
    * - R7
      - medium
      - With the display at 0.56 pixel per clock a pixel waits about 44 cycles
        from the position counter to the port, against the 20-cycle limit if
        measured there.
      - The limit is measured at the output register, a fixed 17 cycles.
-     - latency assertion in the RTL, test=display at the 4K60 average rate
+     - latency assertion in the RTL, test=transition with the display at the
+       4K60 average rate
    * - R8
      - medium
      - One layer at 4:1 needs a new word for every output pixel, and writes
@@ -87,7 +91,7 @@ First review
        zoom from a tenth of full size needs a step of 10.
      - The horizontal step is limited to 4 by decimation at the fetch. The
        specification states the rate against the step.
-     - test=scaling (rates at 3:1 and 4:1 printed)
+     - test=scaling (rates at 3:1 and 4:1 printed), test=model (step limit)
    * - R9
      - medium
      - Bands beside the end macros and channels less their halos leave rows
@@ -144,7 +148,7 @@ Second review
      - The fetch contract requires the reader to serve a layer with its bit
        high within 64 cycles and never to wait on a layer whose bit is low
        while another has its bit high.
-     - test=geometry (whole lines of one layer before the other)
+     - test=frames (two full-screen layers, the lower one fed first)
    * - S4
      - high
      - Timing is signed off with the reserved M7 tracks empty, but the chip
@@ -160,10 +164,11 @@ Second review
      - The horizontal step is limited by decimation at the fetch, so the whole
        crop is shown. The vertical step has no limit of 4, because the reader
        selects the lines.
-     - test=scaling (window an eighth of its crop)
+     - test=transition (fly-in from an eighth of the crop width, decimation
+       falling from 1 to 0), test=scaling (decimation)
    * - S6
      - medium
      - A controller that changes an armed shadow set before the frame sync
        has the sync copy a half-written transition.
      - Any write to an armed shadow set clears the arm bit in the same access.
-     - test=registers
+     - test=registers (disarm by a shadow write), test=commit_race
