@@ -483,7 +483,11 @@ behind a closed clock gate are cleared too, because every gate is open during
 reset. After the reset no pixel is sent until a parameter set is complete, and
 ``fetch_space`` stays low until then. A core reset during a register access
 lowers ``reg_ack`` if it was high. If ``reg_req`` is still high when the reset
-ends, the access is performed again on the reset registers and acknowledged.
+ends, the access is performed again on the reset registers and acknowledged. A
+request lowered at least one reg_clk period before ``core_rst_n`` rises is not
+performed again, and one lowered later may be. During a core reset the
+controller may lower an unacknowledged request and raise the next one in the
+following reg_clk cycle.
 
 A register port reset clears the request capture, the acknowledge and the read
 data register. The core domain sees the request fall, lowers its acknowledge,

@@ -321,10 +321,13 @@ Clocks and resets
      - 10 ns
      - request capture, handshake synchronizer, read data register
 
-The clocks are asynchronous. The only crossing is the register port handshake:
-the request is synchronized into core_clk and the acknowledge back into
-reg_clk by two-flop synchronizers, and address, write data and read data cross
-as held data qualified by them. Every crossing path is bounded by
+The clocks are asynchronous. The register port handshake is the only data
+crossing: the request is synchronized into core_clk and the acknowledge back
+into reg_clk by two-flop synchronizers, and address, write data and read data
+cross as held data qualified by them. The core domain's reset also reaches the
+register port through a reset synchronizer in reg_clk, which is set at once
+with the core reset and released two reg_clk edges after it, so that
+``reg_ack`` falls at the first reg_clk edge of a core reset. Every crossing path is bounded by
 ``set_max_delay`` of one core_clk period. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps in both modes. Setup is signed off at SS (0.63 V, 100 C) and
 hold at SS and FF, with 5% OCV on cells and nets and 10% on the SRAMs, which

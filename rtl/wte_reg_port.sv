@@ -69,29 +69,41 @@ module wte_reg_port (
     data_held    <= reg_wdata;
   end
 
-  // acknowledge and core reset into reg_clk
-  wte_sync #(
-    .WIDTH (2)
-  ) u_core_sync (
+  // core reset into reg_clk, set by the core domain's early reset so that
+  // reg_ack is cleared at the first reg_clk edge of a core reset
+  wte_reset_sync u_core_reset_sync (
+    .clock   (reg_clk),
+    .reset_n (~core_rst_early),
+    .reset   (core_reset_seen)
+  );
+
+  // acknowledge into reg_clk
+  wte_sync u_acknowledge_sync (
     .clock    (reg_clk),
-    .data_in  ({core_rst, core_ack}),
-    .data_out ({core_reset_seen, acknowledge_sync})
+    .data_in  (core_ack),
+    .data_out (acknowledge_sync)
   );
 
   // handshake toward the core domain
   // a request is forwarded only after the core acknowledge of the previous
   // one has fallen, and the forward falls once reg_ack is given, so a late
-  // acknowledge after a core reset never answers a newer request
+  // acknowledge never answers a newer request. During a core reset the
+  // forward falls at the same edge as the capture, so a request lowered in
+  // the reset is not performed after it. It rises only behind the capture, to
+  // give the acknowledge of a lowered request time to fall.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       request_forward <= 1'b0;
       reg_ack         <= 1'b0;
+    end else if (core_reset_seen) begin
+      request_forward <= reg_req & (request_forward | request_held);
+      reg_ack         <= 1'b0;
     end else if (reg_ack) begin
-      request_forward <= request_held & core_reset_seen;
-      reg_ack         <= request_held & ~core_reset_seen;
+      request_forward <= 1'b0;
+      reg_ack         <= request_held;
     end else if (request_forward) begin
-      request_forward <= request_held & ~(acknowledge_sync & ~core_reset_seen);
-      reg_ack         <= request_held & acknowledge_sync & ~core_reset_seen;
+      request_forward <= request_held & ~acknowledge_sync;
+      reg_ack         <= request_held & acknowledge_sync;
     end else begin
       request_forward <= request_held & ~acknowledge_sync;
       reg_ack         <= 1'b0;
