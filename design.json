@@ -68,6 +68,7 @@
       "+test=windows",
       "+test=transition",
       "+test=frames",
+      "+test=breach",
       "+test=registers",
       "+test=commit_race",
       "+test=reset_core",

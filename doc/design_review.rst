@@ -30,7 +30,8 @@ First review
        beats only to a layer whose bit is high, so a full or waiting layer
        never blocks another.
      - test=windows (side by side, starting low), test=frames (next-frame
-       beats early), each with the progress watchdog
+       beats early), test=breach (a reader that breaks the contract), each
+       with the progress watchdog
    * - R2
      - high
      - A synchronous reset does not reach registers behind a closed clock gate,

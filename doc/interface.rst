@@ -471,7 +471,8 @@ core reset, and ``reg_ack`` is low during either reset.
    * - reg_rst_n
      - 4 reg_clk cycles
      - from the first reg_clk rising edge after the fall
-     - the next request is taken from the 3rd reg_clk rising edge after the rise
+     - the next request is taken from the 3rd reg_clk rising edge after the
+       rise, so a request already high then is acknowledged at the 7th or 8th
 
 The logic behind the ports in the core domain is reset from the second rising
 edge after the fall, so no transfer completes at an edge where that logic is in reset. A beat

@@ -184,7 +184,8 @@ result of the top layer.
 Output frame
 ------------
 
-An output frame is ``RW`` by ``RH`` pixels in raster order. ``pixel_tuser``
+An output frame is ``RW`` by ``RH`` pixels in raster order. A frame with
+``RW`` or ``RH`` zero sends no pixel, and still counts as a frame started. ``pixel_tuser``
 marks pixel (0, 0) and ``pixel_tlast`` the last pixel of each line. An output
 frame starts when the parameter set of a frame sync is complete, the previous
 output frame has been issued, and at least 16 cycles have passed since the

@@ -66,6 +66,8 @@ package wte_bench_pkg;
     longint capture_core_fall_edges;
 
     bit reg_abort;
+    bit release_request;
+    longint blocked_cycles;
     real reg_ack_time;
     real core_rise_time;
     real core_fall_time;
@@ -103,6 +105,8 @@ package wte_bench_pkg;
       corrupt_layer = -1;
       checks_on = 0;
       reg_abort = 0;
+      release_request = 0;
+      blocked_cycles = 0;
       reg_ack_time = 0;
       core_rise_time = 0;
       core_fall_edges = 0;
@@ -183,7 +187,7 @@ package wte_bench_pkg;
           (fetch_tready_s || fetch_space_s != 0 || pixel_tvalid_s))
         fail($sformatf("core reset: outputs high before the 4th edge after the rise (edge %0d)",
                        core_rise_edges));
-      if (vif.core_rst_n && core_rise_edges >= 9 && !fetch_tready_s)
+      if (vif.core_rst_n && core_rise_edges >= 9 && !fetch_tready_s && !reader.breach)
         fail($sformatf("fetch_tready low outside reset at cycle %0d (fetch_tvalid %0d)",
                        cycle, vif.fetch_tvalid));
       if (vif.core_rst_n)
@@ -221,6 +225,8 @@ package wte_bench_pkg;
     endfunction
 
     function void reader_edge();
+      if (vif.core_rst_n && vif.fetch_tvalid && !fetch_tready_s)
+        blocked_cycles++;
       if (vif.fetch_tvalid && fetch_tready_s) begin
         last_progress = cycle;
         if (!reader_hold && vif.fetch_tuser)
@@ -283,6 +289,22 @@ package wte_bench_pkg;
         if (capture_core_low && capture_core_fall_edges >= 3 && reg_ack_s)
           fail($sformatf("reg_ack high %0d reg_clk edges into a core reset (fall at %0.3f ns, now %0.3f ns)",
                          capture_core_fall_edges, core_fall_time, $realtime));
+
+        // a request already high at the 2nd edge after the release is taken at the 3rd,
+        // so its acknowledge rises at the 7th or 8th
+        if (vif.reg_rst_n && reg_rise_edges == 2)
+          release_request = vif.reg_req && !reg_abort;
+        if (!vif.core_rst_n || core_rise_edges < 200)
+          release_request = 0;
+        if (release_request && !capture_reg_low && capture_reg_rise_edges >= 2) begin
+          if (reg_ack_s && (capture_reg_rise_edges < 7 || capture_reg_rise_edges > 8))
+            fail($sformatf("reg_ack rose at reg_clk edge %0d after a register port reset, expected 7 or 8",
+                           capture_reg_rise_edges));
+          if (!reg_ack_s && capture_reg_rise_edges >= 8)
+            fail("no reg_ack by the 8th reg_clk edge after a register port reset");
+          if (reg_ack_s)
+            release_request = 0;
+        end
       end
     endfunction
 
@@ -551,9 +573,9 @@ package wte_bench_pkg;
       int unsigned seeds [LAYERS];
       frame_t expected;
       frame_t alternative;
-      if (f.width * f.height == 0)
-        fail("bench: a frame sync with an empty raster");
       frame_number++;
+      if (f.width * f.height == 0)
+        return;
       frames_issued++;
       for (int n = 0; n < LAYERS; n++)
         seeds[n] = picture_seed(frame_number, n);
@@ -575,7 +597,7 @@ package wte_bench_pkg;
       vif.frame_sync <= 1;
       f = regs.frame_sync(copied);
       issue_frame(f, f, 0);
-      if (idle_start && frame_idle(f)) begin
+      if (idle_start && frame_idle(f) && f.width * f.height != 0) begin
         bound_frame = frame_number;
         bound_sync = -1;
       end
@@ -806,6 +828,18 @@ package wte_bench_pkg;
       repeat (2)
         sync_frame(1);
 
+      // a raster wider than 4,095 pixels with windows at its right edge
+      reader.policy = ROUND_ROBIN;
+      write_global(4200, 2, color(20, 400, 800), 0, 4'b0011);
+      static_layer(0, window(4150, 0, 50, 2, 0, 0, 50, 2));
+      static_layer(1, window(4000, 1, 190, 1, 10, 0, 95, 1, 900));
+      arm();
+      sync_frame(1);
+      wait_quiet();
+      for (int n = 0; n < 2; n++)
+        for (int i = 'h20; i <= 'h25; i++)
+          reg_check('h040 * (n + 1) + i);
+
       // random scenes
       reader.policy = RANDOM_LAYER;
       reader.gap_percent = 10;
@@ -865,8 +899,18 @@ package wte_bench_pkg;
       end
       for (int i = 0; i <= 'h0a; i++)
         reg_check('h0c0 + 'h10 + i);
-      for (int i = 'h20; i <= 'h24; i++)
+      for (int i = 'h20; i <= 'h25; i++)
         reg_check('h0c0 + i);
+
+      // a crossfade in back-to-back frames: the read side takes each set while the last
+      // pixels of the frame before are still in flight
+      ready_mode = READY_ALWAYS;
+      write_global(192, 8, color(900, 40, 300), 160, 4'b0001);
+      write_layer(0, window(0, 0, 192, 8, 3, 1, 192, 8, 1024), window(0, 0, 192, 8, 3, 1, 192, 8, 0));
+      arm();
+      repeat (8)
+        sync_frame(0);
+      check_progress();
     endtask
 
     // frame order, early next-frame beats and overruns
@@ -889,6 +933,27 @@ package wte_bench_pkg;
         fail("bench: no layer started its next frame while another still had lines");
 
       // two full-screen layers at 1:1, the lower one first whenever it has room
+      write_global(192, 6, color(5, 6, 7), 0, 4'b0011);
+      static_layer(0, window(0, 0, 192, 6, 0, 0, 192, 6));
+      static_layer(1, window(0, 0, 192, 6, 9, 2, 192, 6));
+      arm();
+      sync_frame(1);
+      sync_frame(0);
+
+      // layer 0 joins in the frame after one where it was idle, and its set is offered
+      // while the output of that frame is still running
+      ready_mode = READY_4K60;
+      wait_idle();
+      write_global(192, 8, color(5, 6, 7), 0, 4'b0010);
+      static_layer(1, window(0, 0, 192, 8, 9, 2, 192, 8));
+      arm();
+      sync_frame(1);
+      write_global(192, 8, color(5, 6, 7), 0, 4'b0011);
+      static_layer(0, window(0, 0, 192, 8, 0, 0, 192, 8, 700));
+      arm();
+      sync_frame(0);
+      sync_frame(0);
+      ready_mode = READY_TOGGLE;
       write_global(192, 6, color(5, 6, 7), 0, 4'b0011);
       static_layer(0, window(0, 0, 192, 6, 0, 0, 192, 6));
       static_layer(1, window(0, 0, 192, 6, 9, 2, 192, 6));
@@ -919,6 +984,63 @@ package wte_bench_pkg;
       sync_frame(1);
       wait_quiet();
       reg_check('h003);
+
+      // empty rasters send no pixel, and the frame after them is whole
+      write_global(0, 6, color(9, 9, 9), 0, 4'h1);
+      static_layer(0, window(0, 0, 192, 6, 0, 0, 192, 6));
+      arm();
+      sync_frame(1);
+      wait_core(1200);
+      write_global(192, 0, color(9, 9, 9), 0, 4'h1);
+      arm();
+      sync_frame(1);
+      wait_core(1200);
+      write_global(192, 6, color(9, 9, 9), 0, 4'h1);
+      arm();
+      sync_frame(1);
+      wait_quiet();
+      reg_check('h002);
+    endtask
+
+    // a reader that breaks the fetch space contract
+
+    task run_breach();
+      ready_mode = READY_RANDOM;
+      reader.breach = 1;
+
+      // runs into a full layer while the display waits
+      reader.policy = LOWEST_LAYER;
+      reader.run_length = 4;
+      write_global(192, 12, color(200, 100, 50), 0, 4'b0001);
+      static_layer(0, window(0, 0, 192, 12, 5, 3, 192, 12));
+      arm();
+      ready_mode = READY_HOLD;
+      hold_until = cycle + 3000;
+      sync_frame(1);
+      wait_idle();
+      if (blocked_cycles == 0)
+        fail("bench: the reader never found fetch_tready low");
+
+      // next-frame beats sent at once, before the layer has its set
+      blocked_cycles = 0;
+      ready_mode = READY_RANDOM;
+      reader.run_length = 0;
+      write_global(96, 6, color(200, 100, 50), 0, 4'b0100);
+      static_layer(2, window(0, 0, 96, 6, 1, 2, 192, 12, 800));
+      arm();
+      repeat (4)
+        sync_frame(0);
+      wait_idle();
+      if (blocked_cycles == 0)
+        fail("bench: early beats never found fetch_tready low");
+      reader.breach = 0;
+
+      // an ordinary frame after the breach
+      write_global(96, 6, color(200, 100, 50), 0, 4'b0101);
+      static_layer(0, window(10, 1, 60, 4, 0, 0, 60, 4));
+      arm();
+      sync_frame(1);
+      $display("fetch_tready low for %0d cycles of a valid beat", blocked_cycles);
     endtask
 
     // register map
@@ -932,16 +1054,25 @@ package wte_bench_pkg;
                   window(40, 0, 40, 6, 8, 4, 170, 6, 512, 60), wipe_word(200, 1, 1));
     endtask
 
+    // all ones, all zeros, then random
+    function word_t test_word(int k);
+      if (k == 0)
+        return 32'hffff_ffff;
+      if (k == 1)
+        return 0;
+      return $urandom;
+    endfunction
+
     task run_registers();
       int unlisted [$];
       int readonly [$];
 
       ready_mode = READY_RANDOM;
-      unlisted = '{'h005, 'h00f, 'h014, 'h01f, 'h024, 'h03f, 'h04b, 'h04f, 'h05b, 'h05f, 'h065,
-                   'h07f, 'h08b, 'h0cb, 'h11b, 'h125, 'h13f, 'h140, 'h1c0, 'h200, 'h3ff};
+      unlisted = '{'h005, 'h00f, 'h014, 'h01f, 'h024, 'h03f, 'h04b, 'h04f, 'h05b, 'h05f, 'h066,
+                   'h07f, 'h08b, 'h0cb, 'h11b, 'h126, 'h13f, 'h140, 'h1c0, 'h200, 'h3ff};
       readonly = '{'h003, 'h004, 'h020, 'h021, 'h022, 'h023};
       for (int n = 0; n < LAYERS; n++)
-        for (int i = 'h10; i <= 'h24; i++)
+        for (int i = 'h10; i <= 'h25; i++)
           if (i <= 'h1a || i >= 'h20)
             readonly.push_back('h040 * (n + 1) + i);
 
@@ -967,15 +1098,17 @@ package wte_bench_pkg;
         write_register(readonly[i], $urandom);
         reg_check(readonly[i]);
       end
-      for (int a = 'h010; a <= 'h013; a++) begin
-        write_register(a, $urandom);
-        reg_check(a);
-      end
-      for (int n = 0; n < LAYERS; n++)
-        for (int i = 0; i <= 'h0a; i++) begin
-          write_register('h040 * (n + 1) + i, $urandom);
-          reg_check('h040 * (n + 1) + i);
+      for (int k = 0; k < 3; k++) begin
+        for (int a = 'h010; a <= 'h013; a++) begin
+          write_register(a, test_word(k));
+          reg_check(a);
         end
+        for (int n = 0; n < LAYERS; n++)
+          for (int i = 0; i <= 'h0a; i++) begin
+            write_register('h040 * (n + 1) + i, test_word(k));
+            reg_check('h040 * (n + 1) + i);
+          end
+      end
 
       // arming, disarming, and the disarm by a shadow write
       arm();
@@ -1004,7 +1137,7 @@ package wte_bench_pkg;
         for (int a = 'h020; a <= 'h023; a++)
           reg_check(a);
         for (int n = 0; n < LAYERS; n++)
-          for (int i = 'h10; i <= 'h24; i++)
+          for (int i = 'h10; i <= 'h25; i++)
             if (i <= 'h1a || i >= 'h20)
               reg_check('h040 * (n + 1) + i);
       end
@@ -1583,6 +1716,7 @@ package wte_bench_pkg;
         "windows": run_windows();
         "transition": run_transition();
         "frames": run_frames();
+        "breach": run_breach();
         "registers": run_registers();
         "commit_race": run_commit_race();
         "reset_core": run_reset_core();

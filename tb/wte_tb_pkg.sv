@@ -177,19 +177,22 @@ package wte_tb_pkg;
         value = working_word(base + offset - 'h10);
         return;
       end
-      if (offset >= 'h20 && offset <= 'h24) begin
+      if (offset >= 'h20 && offset <= 'h25) begin
         layer_params_t p;
         p = params.layer[base / 'h040 - 1];
-        if (!have_params || !p.active || !quiet) begin
+        if (!have_params || !quiet) begin
           mask = 0;
           return;
         end
+        if (!p.active)
+          return;
         case (offset)
           'h20: value = (word_t'(p.k0) & 32'h000f_ffff) | (word_t'(p.d) << 24);
           'h21: value = (word_t'(p.columns) & 32'h7fff) | (word_t'(p.lines) << 16);
           'h22: value = word_t'(p.acc_v0);
           'h23: value = word_t'(p.step_h) & 32'h7fff;
-          default: value = word_t'(p.step_v) & 32'h000f_ffff;
+          'h24: value = word_t'(p.step_v) & 32'h000f_ffff;
+          default: value = pair_word(p.cx, p.cy, 13);
         endcase
       end
     endfunction
@@ -226,6 +229,9 @@ package wte_tb_pkg;
     int gap_percent;
     bit filler;
 
+    // sends a layer's beats as soon as its frame is known, whatever fetch_space says
+    bit breach;
+
     // flips fetch_tlast, or fetch_tuser, of the beat with this count to provoke a fetch error
     longint corrupt_beat;
     bit corrupt_user;
@@ -242,6 +248,7 @@ package wte_tb_pkg;
       space_delay = 4;
       gap_percent = 0;
       filler = 1;
+      breach = 0;
       corrupt_beat = -1;
       corrupt_user = 0;
       accepted = 0;
@@ -299,6 +306,8 @@ package wte_tb_pkg;
     function bit eligible(int n, longint cycle);
       if (frames[n].size() == 0)
         return 0;
+      if (breach)
+        return 1;
       if (frame_start(n) && cycle < frame_end[n] + 8)
         return 0;
       return view(n);
