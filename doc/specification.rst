@@ -368,3 +368,136 @@ common enable (pipeline stage valid, capture enable, register write). Their
 test enable is ``scan_en``. An idle layer stops the clocks of its write path,
 FIFO, read path and alpha. Its blend stage keeps running, because it passes
 the color of the layers below.
+
+Floorplan
+---------
+
+The outline is a rectangle three wide by two high, sized at RTL freeze for a
+utilization of 54%. The synthesized standard cells take 14,039 um2 (LEF area)
+and the eight macros 7,022 um2, so the core is 39,000 um2, or 241.60 by
+161.46 um. The die adds a margin of 2.16 um on each side, on the grid where
+rows meet the M2 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - per layer
+     - orientation
+   * - ``fakeram_256x128`` (pixel FIFO)
+     - 16.72 x 84.00
+     - 1
+     - MY, pins facing east
+   * - ``fakeram7_256x32`` (key FIFO)
+     - 8.36 x 42.00
+     - 1
+     - R0, pins facing west
+
+The macros stand in one row against the south core edge, in layer order from
+west to east, so that the blend chain runs toward the pixel output on the east
+edge. In each layer's strip the pixel SRAM and the key SRAM face each other
+across a channel that holds the FIFO's write and read registers. The first
+pixel SRAM stands against the west core edge and the last key SRAM against the
+east core edge, because rows under 14 um beside a macro get no taps. A key
+SRAM and the next layer's pixel SRAM stand back to back 4 um apart, with a
+hard placement blockage over the gap. With 2 um halos the row is
+4 x (16.72 + 8.36) + 3 x 4 + 8 x 2 = 128.3 um of macros, halos and gaps, and
+the remaining 113.3 um give four channels of 28.3 um between halos.
+
+The fetch stream pins (266) are on the west edge in the 75 um above the
+macros, and the pixel stream pins (36) on the east edge above the macros.
+Clocks, resets, ``frame_sync``, the register port and the scan pins are on the
+north edge, with ``core_clk`` at its middle. The skid buffer sits in the
+north-west corner and the output buffer in the north-east corner.
+
+Signal routing uses M1 to M7. The top level owns every third M7 track over the
+whole block, so each of those tracks carries a routing obstruction in the
+layout and is left free in the abstract view. M8 and M9 carry power only.
+
+Timing on the reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top level fills the reserved M7 tracks with the other outputs' pixel
+buses, which switch. Every M7 wire of the block has a reserved track as its
+direct neighbour, and the block's own extraction sees that track empty. Setup
+and hold are therefore also signed off, before and after the leakage-recovery
+ECO, on a copy of the routed layout with a wire on every reserved track, with
+the coupling to those wires counted as switching aggressors.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps, and a macro grid at 2.0 over each SRAM's M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.032
+     - 28 groups of three tracks
+     - landing straps for the M6 to M8 stacks, on kept tracks only
+   * - M8
+     - horizontal
+     - 0.288
+     - 10.8
+     - mesh
+   * - M9
+     - vertical
+     - 0.8
+     - 10.8
+     - mesh and block supply pins
+
+The static drop must stay within 2% of the supply on each rail at the
+workload's power, with 2.0 mW added for each pixel SRAM and 0.8 mW for each
+key SRAM. In the switcher the top level's own drop adds to the block's, so the
+2% is shared between the two levels.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the north edge. Its tree is built with a
+single buffer size on M5 and M6, whose wires have far less resistance than the layers
+below. The SRAM clock pins are taken off the tree before clock tree synthesis
+and joined to the register tree afterwards, so that the macros are not clocked
+ahead of the registers that capture their read data. The clock gates are
+explicit wrappers, one for each register group with a common enable, with
+their test enable on ``scan_en``. ``reg_clk`` has a small tree at the north
+edge for the register port.
+
+Scan and threshold voltage
+--------------------------
+
+Full scan uses eight chains balanced to within one flop, stitched by location
+after global placement. Flops are swapped to ``SDFH``, which has only an
+inverted output, so every chain inverts at each stage. A ``DLLx1`` lockup
+latch separates the reg_clk segment from the core_clk segment of its chain.
+The two stages of a synchronizer stay adjacent in a chain, so that no chain
+ends on a first stage, and the flops of the reset synchronizers, which have an
+asynchronous reset, are not scanned. The scan ports stand in the RTL with
+``scan_out`` tied low.
+
+Closure uses LVT as the primary flavour (flops and clock buffers), with SLVT
+at most 32% of cells at every stage. After closure, the leakage-recovery ECO
+swaps cells to RVT by slack on the closed, routed database until RVT reaches
+at least 30% of cells, with every timing target still met and the clock tree
+untouched. Leakage is reported at TT before and after the ECO.
