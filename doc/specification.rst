@@ -254,7 +254,8 @@ so a line of ``M`` columns takes ``ceil(M / 4)`` words. Both macros of a layer
 are addressed together, so each FIFO holds 256 words, or 1,024 pixels.
 
 The macros have one port. Reads have priority, because the pipeline has a
-fixed latency. Writes wait in a staging buffer of six words. The read side
+fixed latency. Writes wait in a staging buffer of six words, the oldest of
+which is held in a register that drives the write data of both macros. The read side
 keeps a window of up to two words ahead of the current pixel and prefetches
 into it whenever the next word is written, so line ends cost no cycle. At most
 one read starts for each layer in any two consecutive cycles, and the reads of
@@ -269,7 +270,8 @@ Fetch space
 ~~~~~~~~~~~
 
 Each layer keeps the count of words that every accepted beat will need, from
-the skid buffer through capture, interpolation, packing and staging, and drives
+the skid buffer through capture, the two stages of vertical interpolation,
+packing and staging, and drives
 its ``fetch_space`` bit high only while its free words cover that count plus
 the beats that the reader may still send after the bit falls. The reader sees
 the registered bit up to four cycles late and may then start a run of four,

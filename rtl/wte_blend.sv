@@ -3,9 +3,8 @@ module wte_blend (
   input  logic        reset,
   input  logic        scan_enable,
 
-  input  logic        covered,
   input  logic [29:0] foreground,
-  input  logic [10:0] alpha,
+  input  logic [10:0] alpha [3],
 
   input  logic [29:0] background,
   input  logic [2:0]  marks_in,
@@ -13,9 +12,12 @@ module wte_blend (
   output logic [2:0]  marks_out
 );
 
-  // a * fg + (1024 - a) * bg + 512 is below 2^20, so the tree works modulo 2^20
+  // a * fg + (1024 - a) * bg + 512 is below 2^20, so the tree works modulo
+  // 2^20. There (1024 - a) * bg is taken as a * (1023 - bg) + 1024 * (2047 - a)
+  // + 1024 * bg + a + 1024, with 1023 - bg and 2047 - a as inverted bits, so
+  // that no subtraction stands ahead of the tree.
   localparam int WIDTH = 20;
-  localparam int ROWS = 23;
+  localparam int ROWS = 26;
   localparam int LEVELS = 7;
 
   function automatic int rows_after(input int level);
@@ -38,12 +40,6 @@ module wte_blend (
 
   localparam int TOTAL = row_base(LEVELS + 1);
 
-  logic [10:0] weight;
-  logic [10:0] weight_back;
-
-  assign weight = covered ? alpha : 11'd0;
-  assign weight_back = 11'd1024 - weight;
-
   // carry-save tree
   logic              sum_clock;
   logic [2:0]        sum_marks;
@@ -54,15 +50,20 @@ module wte_blend (
     logic [WIDTH-1:0] tree [TOTAL];
     logic [WIDTH-1:0] front;
     logic [WIDTH-1:0] back;
+    logic [WIDTH-1:0] back_inverse;
 
     assign front = WIDTH'(foreground[10 * component +: 10]);
     assign back = WIDTH'(background[10 * component +: 10]);
+    assign back_inverse = back ^ WIDTH'(1023);
 
     for (genvar bit_index = 0; bit_index < 11; bit_index++) begin : g_product
-      assign tree[2 * bit_index] = weight[bit_index] ? (front << bit_index) : '0;
-      assign tree[2 * bit_index + 1] = weight_back[bit_index] ? (back << bit_index) : '0;
+      assign tree[2 * bit_index] = alpha[component][bit_index] ? (front << bit_index) : '0;
+      assign tree[2 * bit_index + 1] = alpha[component][bit_index] ? (back_inverse << bit_index) : '0;
     end
-    assign tree[22] = WIDTH'(512);
+    assign tree[22] = (WIDTH'(alpha[component]) ^ WIDTH'(2047)) << 10;
+    assign tree[23] = back << 10;
+    assign tree[24] = WIDTH'(alpha[component]);
+    assign tree[25] = WIDTH'(512 + 1024);
 
     for (genvar level = 1; level <= LEVELS; level++) begin : g_level
       localparam int PREVIOUS = rows_after(level - 1);

@@ -96,12 +96,37 @@ module wte_fetch_input #(
       head_dest <= spare_dest;
       beat_user <= spare_user;
       beat_last <= spare_last;
-      beat_data <= spare_data;
     end else begin
       head_dest <= fetch_tdest;
       beat_user <= fetch_tuser;
       beat_last <= fetch_tlast;
-      beat_data <= fetch_tdata;
+    end
+  end
+
+  // head data, one select copy per pixel
+  // spare_valid alone would drive all 228 bits of the mux, so each pixel of
+  // the beat gets its own copy. A copy feeds back on itself, which keeps
+  // synthesis from merging it with the others.
+  for (genvar k = 0; k < 6; k++) begin : g_pixel
+    logic spare_copy;
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        spare_copy <= 1'b0;
+      end else begin
+        spare_copy <= spare_copy ? (!head_load | accept) : (accept & !head_load);
+      end
+    end
+
+    always_ff @(posedge head_clock) begin
+      beat_data[38 * k +: 38] <= spare_copy ? spare_data[38 * k +: 38] : fetch_tdata[38 * k +: 38];
+    end
+
+    always @(posedge clock) begin
+      if (!reset) begin
+        assert (spare_copy == spare_valid)
+          else $error("select copy %0d differs from spare_valid", k);
+      end
     end
   end
 

@@ -11,7 +11,8 @@ module wte_fetch_space #(
   output logic [LAYERS-1:0]      fetch_space
 );
 
-  // Every accepted beat holds one word until it is packed, and a part-filled
+  // Every accepted beat holds one word from the skid buffer through capture
+  // and the two interpolation stages until it is packed, and a part-filled
   // word holds one more. The count misses the beats of the two cycles before
   // the reader sees the bit fall, and the reader may then start a run of four
   // up to four cycles later, so the bit keeps ten words in hand.

@@ -68,15 +68,21 @@ module wte_issue
   end
 
   // position counter
+  // The incremented column and line, and whether the next column is 0 (load
+  // or last column), are kept in registers of their own, so that the next
+  // position is a select between registers.
   logic [12:0] line;
   logic        last_line;
+  logic [12:0] column_following;
+  logic [12:0] line_following;
+  logic        column_restart;
   logic [4:0]  credits;
   logic        next_last_column;
   logic        next_last_line;
 
   assign issue = running & (&layer_ready) & (credits != 5'd0);
-  assign column_next = (load | last_column) ? 13'd0 : column + 13'd1;
-  assign line_next = load ? 13'd0 : (last_column ? line + 13'd1 : line);
+  assign column_next = column_restart ? 13'd0 : column_following;
+  assign line_next = load ? 13'd0 : (last_column ? line_following : line);
   assign next_last_column = column_next == width - 13'd1;
   assign next_last_line = line_next == height - 13'd1;
 
@@ -87,12 +93,16 @@ module wte_issue
       settle_count <= 5'(SETTLE);
       column <= '0;
       line <= '0;
+      column_following <= 13'd1;
+      line_following <= 13'd1;
+      column_restart <= 1'b0;
       last_column <= 1'b0;
       last_line <= 1'b0;
       frame_first <= 1'b0;
       credits <= 5'(CREDITS);
     end else begin
       load <= set_take_read & !empty_frame;
+      column_restart <= (set_take_read & !empty_frame) | ((load | issue) ? next_last_column : last_column);
       if (issue & frame_first) begin
         settle_count <= '0;
       end else if (settle_count != 5'(SETTLE)) begin
@@ -102,6 +112,8 @@ module wte_issue
         running <= 1'b1;
         column <= column_next;
         line <= line_next;
+        column_following <= column_next + 13'd1;
+        line_following <= line_next + 13'd1;
         last_column <= next_last_column;
         last_line <= next_last_line;
         frame_first <= 1'b1;
@@ -109,6 +121,8 @@ module wte_issue
         running <= !(last_column & last_line);
         column <= column_next;
         line <= line_next;
+        column_following <= column_next + 13'd1;
+        line_following <= line_next + 13'd1;
         last_column <= next_last_column;
         last_line <= next_last_line;
         frame_first <= 1'b0;
@@ -118,9 +132,11 @@ module wte_issue
   end
 
   // marks and background toward the bottom blend stage
+  // The background of a frame is copied as its first pixel enters the last
+  // mark stage, so that the bottom blend stage reads it from a register. The
+  // next parameter set is taken only after that pixel has passed.
   logic [2:0]  marks [BLEND_INPUT];
   logic        chain_clock;
-  logic [29:0] frame_background;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -136,18 +152,17 @@ module wte_issue
   end
 
   assign chain_marks = marks[BLEND_INPUT-1];
-  assign chain_color = chain_marks[1] ? background : frame_background;
 
   wte_clock_gate u_chain_gate (
     .clock       (clock),
-    .enable      (chain_marks[1]),
+    .enable      (marks[BLEND_INPUT-2][1]),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (chain_clock)
   );
 
   always_ff @(posedge chain_clock) begin
-    frame_background <= background;
+    chain_color <= background;
   end
 
   // checks
@@ -155,6 +170,10 @@ module wte_issue
     if (!reset) begin
       assert (credits <= 5'(CREDITS))
         else $error("more output credits returned than issued");
+      assert (!running | ((column_following == column + 13'd1) & (line_following == line + 13'd1)))
+        else $error("incremented position out of step");
+      assert (column_restart == (load | last_column))
+        else $error("column restart out of step");
     end
   end
 

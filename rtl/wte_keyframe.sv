@@ -110,7 +110,6 @@ module wte_keyframe
 
   // serial divider, restoring, one quotient bit per cycle
   logic        divide_active;
-  logic        divide_vertical;
   logic        divider_clock;
   logic [19:0] divisor;
   logic [19:0] remainder;
@@ -147,8 +146,8 @@ module wte_keyframe
   logic [12:0] limit_y;
   logic        visible_x;
   logic        visible_y;
+  logic        active_value;
   logic        active_now;
-  logic        idle_clear;
   logic [12:0] columns_minus_one;
   logic [12:0] lines;
 
@@ -299,8 +298,19 @@ module wte_keyframe
   end
 
   // field operands
-  assign start_raw    = field_start[layer][field];
-  assign end_raw      = field_end[layer][field];
+  // The working keyframes are selected by a copy of the layer index, so that
+  // the sequencer's own index does not drive the wide operand mux. The copy
+  // is loaded only on the way into INTERPOLATE, which keeps synthesis from
+  // merging it with the index.
+  logic [LAYER_BITS-1:0] operand_layer;
+
+  always_ff @(posedge core_clk) begin
+    if (state_next == INTERPOLATE)
+      operand_layer <= layer_next;
+  end
+
+  assign start_raw    = field_start[operand_layer][field];
+  assign end_raw      = field_end[operand_layer][field];
   assign signed_field = (field == FIELD_X) | (field == FIELD_Y) | (field == FIELD_EDGE);
   assign start_value  = {signed_field & start_raw[13], start_raw};
   assign end_value    = {signed_field & end_raw[13], end_raw};
@@ -392,7 +402,6 @@ module wte_keyframe
 
   // divider
   assign divide_active = (state == DIVIDE_HORIZONTAL) | (state == DIVIDE_VERTICAL);
-  assign divisor       = divide_vertical ? {7'd0, window_h} : shifted_width[21:2];
   assign {trial_borrow, trial} = {1'b0, remainder[18:0], dividend_feed[8]} - {1'b0, divisor};
   assign quotient_bit  = remainder[19] | ~trial_borrow;
 
@@ -408,7 +417,7 @@ module wte_keyframe
   // exactly when the step saturates, and the bits after it are then unused
   always_ff @(posedge divider_clock) begin
     if (count == '0) begin
-      divide_vertical <= (state == DIVIDE_VERTICAL);
+      divisor <= (state == DIVIDE_VERTICAL) ? {7'd0, window_h} : shifted_width[21:2];
       if (state == DIVIDE_VERTICAL) begin
         remainder     <= {16'd0, crop_h[12:9]};
         dividend_feed <= crop_h[8:0];
@@ -510,15 +519,15 @@ module wte_keyframe
   );
 
   // min(end, raster) > start is tested as two compares beside the limit
-  always_ff @(posedge clip_limit_clock) begin
-    limit_x   <= (signed'(end_x) > signed'({2'd0, raster_width})) ? raster_width : end_x[12:0];
-    limit_y   <= (signed'(end_y) > signed'({2'd0, raster_height})) ? raster_height : end_y[12:0];
-    visible_x <= (signed'(end_x) > signed'({2'd0, start_x})) & (raster_width > start_x);
-    visible_y <= (signed'(end_y) > signed'({2'd0, start_y})) & (raster_height > start_y);
-  end
+  assign visible_x    = (signed'(end_x) > signed'({2'd0, start_x})) & (raster_width > start_x);
+  assign visible_y    = (signed'(end_y) > signed'({2'd0, start_y})) & (raster_height > start_y);
+  assign active_value = layer_enable[layer] & (window_w != '0) & (window_h != '0) & (crop_w != '0) & (crop_h != '0) & visible_x & visible_y;
 
-  assign active_now = layer_enable[layer] & (window_w != '0) & (window_h != '0) & (crop_w != '0) & (crop_h != '0) & visible_x & visible_y;
-  assign idle_clear = (state == CLIP_SIZE) & ~active_now;
+  always_ff @(posedge clip_limit_clock) begin
+    limit_x    <= (signed'(end_x) > signed'({2'd0, raster_width})) ? raster_width : end_x[12:0];
+    limit_y    <= (signed'(end_y) > signed'({2'd0, raster_height})) ? raster_height : end_y[12:0];
+    active_now <= active_value;
+  end
 
   wte_clock_gate u_clip_size_gate (
     .clock       (core_clk),
@@ -585,8 +594,17 @@ module wte_keyframe
     logic [19:0] line_high;
     logic [11:0] phase_v_start;
     layer_params_t params;
+    logic        clear;
 
     assign this_layer = (layer == LAYER_BITS'(index));
+
+    // an idle layer gets zero fetch geometry, cleared in its CLIP_SIZE cycle
+    always_ff @(posedge core_clk) begin
+      if (core_rst)
+        clear <= 1'b0;
+      else
+        clear <= (state == CLIP_LIMIT) & this_layer & ~active_value;
+    end
 
     wte_clock_gate u_clip_gate (
       .clock       (core_clk),
@@ -661,17 +679,16 @@ module wte_keyframe
         origin <= {interpolated[12:0], crop_x};
     end
 
-    // an idle layer gets zero fetch geometry
     wte_clock_gate u_step_h_gate (
       .clock       (core_clk),
-      .enable      (this_layer & (((state == MULTIPLY_FIRST_COLUMN) & (count == '0)) | idle_clear)),
+      .enable      ((this_layer & (state == MULTIPLY_FIRST_COLUMN) & (count == '0)) | clear),
       .reset       (core_rst),
       .scan_enable (scan_en),
       .gated_clock (step_h_clock)
     );
 
     always_ff @(posedge step_h_clock) begin
-      if (core_rst | idle_clear)
+      if (core_rst | clear)
         step_h <= '0;
       else
         step_h <= step_h_value;
@@ -679,14 +696,14 @@ module wte_keyframe
 
     wte_clock_gate u_column_gate (
       .clock       (core_clk),
-      .enable      (this_layer & (((state == MULTIPLY_LAST_COLUMN) & (count == '0)) | idle_clear)),
+      .enable      ((this_layer & (state == MULTIPLY_LAST_COLUMN) & (count == '0)) | clear),
       .reset       (core_rst),
       .scan_enable (scan_en),
       .gated_clock (column_clock)
     );
 
     always_ff @(posedge column_clock) begin
-      if (core_rst | idle_clear) begin
+      if (core_rst | clear) begin
         first_decimated <= '0;
         decimation_used <= '0;
         phase_h_start   <= '0;
@@ -699,14 +716,14 @@ module wte_keyframe
 
     wte_clock_gate u_size_gate (
       .clock       (core_clk),
-      .enable      (this_layer & (((state == DIVIDE_VERTICAL) & (count == '0)) | idle_clear)),
+      .enable      ((this_layer & (state == DIVIDE_VERTICAL) & (count == '0)) | clear),
       .reset       (core_rst),
       .scan_enable (scan_en),
       .gated_clock (size_clock)
     );
 
     always_ff @(posedge size_clock) begin
-      if (core_rst | idle_clear) begin
+      if (core_rst | clear) begin
         fetch_columns <= '0;
         fetch_lines   <= '0;
       end else begin
@@ -717,14 +734,14 @@ module wte_keyframe
 
     wte_clock_gate u_step_v_gate (
       .clock       (core_clk),
-      .enable      (this_layer & (((state == MULTIPLY_FIRST_LINE) & (count == '0)) | idle_clear)),
+      .enable      ((this_layer & (state == MULTIPLY_FIRST_LINE) & (count == '0)) | clear),
       .reset       (core_rst),
       .scan_enable (scan_en),
       .gated_clock (step_v_clock)
     );
 
     always_ff @(posedge step_v_clock) begin
-      if (core_rst | idle_clear)
+      if (core_rst | clear)
         step_v <= '0;
       else
         step_v <= step_v_value;
@@ -732,14 +749,14 @@ module wte_keyframe
 
     wte_clock_gate u_line_gate (
       .clock       (core_clk),
-      .enable      (this_layer & ((state == STORE) | idle_clear)),
+      .enable      ((this_layer & (state == STORE)) | clear),
       .reset       (core_rst),
       .scan_enable (scan_en),
       .gated_clock (line_clock)
     );
 
     always_ff @(posedge line_clock) begin
-      if (core_rst | idle_clear) begin
+      if (core_rst | clear) begin
         line_high     <= '0;
         phase_v_start <= '0;
       end else begin

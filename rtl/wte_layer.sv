@@ -69,7 +69,7 @@ module wte_layer
   logic [119:0] word_pixels;
   logic [31:0]  word_keys;
   logic [1:0]   word_marks;
-  logic [1:0]   pending;
+  logic [2:0]   pending;
 
   wte_layer_write u_write (
     .clock       (layer_clock),
@@ -100,33 +100,33 @@ module wte_layer
   logic         port_read;
   logic [121:0] pixel_data;
   logic [31:0]  key_data;
-  logic [8:0]   written;
+  logic [8:0]   written_next;
+  logic [2:0]   staged_next;
 
   wte_layer_fifo u_fifo (
-    .clock       (layer_clock),
-    .reset       (reset),
-    .scan_enable (scan_enable),
-    .word_valid  (word_valid),
-    .word_pixels (word_pixels),
-    .word_keys   (word_keys),
-    .word_marks  (word_marks),
-    .port_read   (port_read),
-    .pixel_data  (pixel_data),
-    .key_data    (key_data),
-    .written     (written),
-    .staged      (staged),
-    .stored      (stored)
+    .clock        (layer_clock),
+    .reset        (reset),
+    .scan_enable  (scan_enable),
+    .word_valid   (word_valid),
+    .word_pixels  (word_pixels),
+    .word_keys    (word_keys),
+    .word_marks   (word_marks),
+    .port_read    (port_read),
+    .pixel_data   (pixel_data),
+    .key_data     (key_data),
+    .written_next (written_next),
+    .staged       (staged),
+    .staged_next  (staged_next),
+    .stored       (stored)
   );
 
   assign words = 10'(stored) + 10'(staged) + 10'(pending);
 
   // read path
   logic [10:0] fade;
-  logic [10:0] wipe_gain;
-  logic        wipe_enable;
   logic        read_covered;
-  logic        read_first;
-  logic [10:0] distance;
+  logic        read_first_ahead;
+  logic [10:0] wipe_factor;
   logic [9:0]  red;
   logic [9:0]  green;
   logic [9:0]  blue;
@@ -153,8 +153,6 @@ module wte_layer
     .take         (set_take_read),
     .active       (read_active),
     .fade         (fade),
-    .wipe_gain    (wipe_gain),
-    .wipe_enable  (wipe_enable),
     .issue        (issue),
     .load         (load),
     .column       (column),
@@ -163,14 +161,14 @@ module wte_layer
     .last_column  (last_column),
     .frame_first  (frame_first),
     .ready        (ready),
-    .written      (written),
-    .staged       (staged),
+    .written_next (written_next),
+    .staged_next  (staged_next),
     .port_read    (port_read),
     .pixel_data   (pixel_data),
     .key_data     (key_data),
     .covered      (read_covered),
-    .first        (read_first),
-    .distance     (distance),
+    .first_ahead  (read_first_ahead),
+    .wipe         (wipe_factor),
     .red          (red),
     .green        (green),
     .blue         (blue),
@@ -179,25 +177,21 @@ module wte_layer
   );
 
   // alpha
-  logic        alpha_covered;
   logic [29:0] foreground;
-  logic [10:0] alpha;
+  logic [10:0] alpha [3];
 
   wte_layer_alpha u_alpha (
     .clock         (layer_clock),
     .reset         (reset),
     .scan_enable   (scan_enable),
     .fade          (fade),
-    .wipe_gain     (wipe_gain),
-    .wipe_enable   (wipe_enable),
     .covered       (read_covered),
-    .first         (read_first),
-    .distance      (distance),
+    .first_ahead   (read_first_ahead),
+    .wipe_factor   (wipe_factor),
     .red           (red),
     .green         (green),
     .blue          (blue),
     .key           (key),
-    .alpha_covered (alpha_covered),
     .color         (foreground),
     .alpha         (alpha),
     .busy          (alpha_busy)
@@ -208,7 +202,6 @@ module wte_layer
     .clock       (clock),
     .reset       (reset),
     .scan_enable (scan_enable),
-    .covered     (alpha_covered),
     .foreground  (foreground),
     .alpha       (alpha),
     .background  (chain_color_in),

@@ -12,25 +12,39 @@ module wte_layer_fifo (
   output logic [121:0] pixel_data,
   output logic [31:0]  key_data,
 
-  output logic [8:0]   written,
+  output logic [8:0]   written_next,
   output logic [2:0]   staged,
+  output logic [2:0]   staged_next,
   output logic [8:0]   stored
 );
 
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 5;
 
   // staging
+  // The oldest staged word waits in the write register, which drives the
+  // SRAM write data directly, and the younger ones wait in the slots. A word
+  // that finds the slots empty and the register free goes straight to the
+  // register.
   logic [153:0] slot_word [SLOTS];
   logic [2:0]   write_slot;
   logic [2:0]   head_slot;
-  logic [153:0] head_word;
+  logic [2:0]   slot_count;
+  logic         write_valid;
+  logic         write_free;
+  logic         slot_push;
+  logic         slot_pop;
+  logic         port_write;
+
+  assign write_free = !write_valid | port_write;
+  assign slot_pop = write_free & (slot_count != 3'd0);
+  assign slot_push = word_valid & !(write_free & (slot_count == 3'd0));
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic slot_clock;
 
     wte_clock_gate u_slot_gate (
       .clock       (clock),
-      .enable      (word_valid & (write_slot == 3'(i))),
+      .enable      (slot_push & (write_slot == 3'(i))),
       .reset       (reset),
       .scan_enable (scan_enable),
       .gated_clock (slot_clock)
@@ -45,34 +59,59 @@ module wte_layer_fifo (
     assign slot_word[i] = slot_register;
   end
 
-  assign head_word = slot_word[head_slot];
+  logic         write_clock;
+  logic [153:0] write_word;
+
+  wte_clock_gate u_write_gate (
+    .clock       (clock),
+    .enable      (write_free & (word_valid | (slot_count != 3'd0))),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    if (slot_count != 3'd0) begin
+      write_word <= slot_word[head_slot];
+    end else begin
+      write_word <= {word_marks, word_keys, word_pixels};
+    end
+  end
 
   // port schedule, reads first
+  logic [8:0] written;
   logic [8:0] read_count;
-  logic       port_write;
 
-  assign stored = written - read_count;
-  assign port_write = !port_read & (staged != 3'd0) & (stored != 9'd256);
+  assign staged = slot_count + 3'(write_valid);
+  assign port_write = !port_read & write_valid & (stored != 9'd256);
+  assign written_next = written + 9'(port_write);
+  assign staged_next = staged + 3'(word_valid) - 3'(port_write);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       write_slot <= '0;
       head_slot <= '0;
-      staged <= '0;
+      slot_count <= '0;
+      write_valid <= 1'b0;
       written <= '0;
       read_count <= '0;
+      stored <= '0;
     end else begin
-      if (word_valid) begin
+      if (slot_push) begin
         write_slot <= (write_slot == 3'(SLOTS - 1)) ? 3'd0 : write_slot + 3'd1;
       end
-      if (port_write) begin
+      if (slot_pop) begin
         head_slot <= (head_slot == 3'(SLOTS - 1)) ? 3'd0 : head_slot + 3'd1;
-        written <= written + 9'd1;
       end
+      slot_count <= slot_count + 3'(slot_push) - 3'(slot_pop);
+      if (write_free) begin
+        write_valid <= word_valid | (slot_count != 3'd0);
+      end
+      written <= written_next;
       if (port_read) begin
         read_count <= read_count + 9'd1;
       end
-      staged <= staged + 3'(word_valid) - 3'(port_write);
+      stored <= stored + 9'(port_write) - 9'(port_read);
     end
   end
 
@@ -88,7 +127,7 @@ module wte_layer_fifo (
     .enable       (port_read | port_write),
     .write_enable (port_write),
     .address      (port_read ? read_count[7:0] : written[7:0]),
-    .write_data   ({6'b000000, head_word[153:152], head_word[119:0]}),
+    .write_data   ({6'b000000, write_word[153:152], write_word[119:0]}),
     .read_data    (pixel_word)
   );
 
@@ -97,19 +136,23 @@ module wte_layer_fifo (
     .enable       (port_read | port_write),
     .write_enable (port_write),
     .address      (port_read ? read_count[7:0] : written[7:0]),
-    .write_data   (head_word[151:120]),
+    .write_data   (write_word[151:120]),
     .read_data    (key_data)
   );
 
   // checks
   always @(posedge clock) begin
     if (!reset) begin
-      assert (!(word_valid & !port_write & (staged == 3'(SLOTS))))
+      assert (!(slot_push & !slot_pop & (slot_count == 3'(SLOTS))))
         else $error("staging overflow");
+      assert (write_valid | (slot_count == 3'd0))
+        else $error("staged word behind an empty write register");
       assert (!(port_read & (stored == 9'd0)))
         else $error("fifo underflow");
       assert (stored <= 9'd256)
         else $error("fifo overflow");
+      assert (stored == written - read_count)
+        else $error("stored word count out of step");
     end
   end
 

@@ -20,8 +20,6 @@ module wte_layer_read #(
   input  logic          take,
   output logic          active,
   output logic [10:0]   fade,
-  output logic [10:0]   wipe_gain,
-  output logic          wipe_enable,
 
   input  logic          issue,
   input  logic          load,
@@ -32,15 +30,15 @@ module wte_layer_read #(
   input  logic          frame_first,
   output logic          ready,
 
-  input  logic [8:0]    written,
-  input  logic [2:0]    staged,
+  input  logic [8:0]    written_next,
+  input  logic [2:0]    staged_next,
   output logic          port_read,
   input  logic [121:0]  pixel_data,
   input  logic [31:0]   key_data,
 
   output logic          covered,
-  output logic          first,
-  output logic [10:0]   distance,
+  output logic          first_ahead,
+  output logic [10:0]   wipe,
   output logic [9:0]    red,
   output logic [9:0]    green,
   output logic [9:0]    blue,
@@ -61,7 +59,6 @@ module wte_layer_read #(
     logic [1:0]  pixel;
     logic [5:0]  phase;
     logic        older;
-    logic [10:0] distance;
     logic        line_last;
     logic        straddle;
   } slot_t;
@@ -75,7 +72,9 @@ module wte_layer_read #(
   logic [14:0]         step;
   logic [11:0]         phase_start;
   logic signed [13:0]  wipe_edge;
+  logic [10:0]         wipe_gain;
   logic                wipe_direction;
+  logic                wipe_enable;
 
   wte_clock_gate u_params_gate (
     .clock       (clock),
@@ -113,7 +112,7 @@ module wte_layer_read #(
   logic [13:0] position;
   logic [8:0]  word;
   logic [8:0]  reads;
-  logic        read_previous;
+  logic        read_open;
   logic [2:0]  reads_pending;
 
   logic        covers;
@@ -121,7 +120,6 @@ module wte_layer_read #(
   logic [5:0]  phase;
   logic        straddle;
   logic [1:0]  window_count;
-  logic        read_hold;
   logic        read;
   logic        held;
   logic        fetched;
@@ -132,11 +130,17 @@ module wte_layer_read #(
   assign phase = position[11:6];
   assign straddle = (pixel_index == 2'd3) & (phase != 6'd0);
   assign window_count = reads[1:0] - word[1:0];
-  assign read_hold = ({1'b0, staged} + {1'b0, reads_pending}) >= 4'(READ_LIMIT);
-  assign read = (written != reads) & (window_count != 2'd2) & !read_previous & !read_hold;
+  assign read = read_open & (window_count != 2'd2);
   assign held = (window_count == 2'd2) | ((window_count == 2'd1) & !straddle);
   assign fetched = read & ((window_count == 2'd1) | !straddle);
-  assign ready = !covers | held | fetched;
+
+  function automatic logic readiness(input logic candidate_covers, input logic candidate_straddle,
+                                     input logic [1:0] candidate_window, input logic candidate_open);
+    logic candidate_read;
+    candidate_read = candidate_open & (candidate_window != 2'd2);
+    return !candidate_covers | (candidate_window == 2'd2) | ((candidate_window == 2'd1) & !candidate_straddle)
+         | (candidate_read & ((candidate_window == 2'd1) | !candidate_straddle));
+  endfunction
 
   // next candidate
   logic        column_inside_next;
@@ -156,6 +160,37 @@ module wte_layer_read #(
                    : continues ? word + 9'(position_sum[14])
                    : word + 9'd1 + 9'(straddle);
 
+  // readiness one cycle ahead
+  // Readiness is a register, so that the issue decision starts from registers
+  // in every layer. It is computed for each outcome of the issue unit (hold,
+  // frame load, issue), and issue only selects. The register holds the
+  // inverse, so that registers of zero before the first reset agree with it.
+  logic        active_after;
+  logic [8:0]  reads_after;
+  logic [2:0]  pending_after;
+  logic        open_after;
+  logic        straddle_issue;
+  logic        ready_hold;
+  logic        ready_load;
+  logic        ready_issue;
+  logic        waiting;
+
+  assign active_after = take ? next_active : active;
+  assign reads_after = reads + 9'(read);
+  assign pending_after = reads_pending + 3'(read) - 3'(port_read);
+  assign open_after = (written_next != reads_after) & !read
+                    & ((4'(staged_next) + 4'(pending_after)) < 4'(READ_LIMIT));
+  assign straddle_issue = (position_next[13:12] == 2'd3) & (position_next[11:6] != 6'd0);
+
+  assign ready_hold = readiness(active_after & line_inside & column_inside, straddle,
+                                reads_after[1:0] - word[1:0], open_after);
+  assign ready_load = readiness(active_after & line_inside_next & column_inside_next, 1'b0,
+                                reads_after[1:0] - word[1:0], open_after);
+  assign ready_issue = readiness(active_after & line_inside_next & column_inside_next, straddle_issue,
+                                 reads_after[1:0] - word_next[1:0], open_after);
+
+  assign ready = !waiting;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       line_inside <= 1'b0;
@@ -163,12 +198,14 @@ module wte_layer_read #(
       position <= '0;
       word <= '0;
       reads <= '0;
-      read_previous <= 1'b0;
+      read_open <= 1'b0;
       reads_pending <= '0;
+      waiting <= 1'b0;
     end else begin
-      reads <= reads + 9'(read);
-      read_previous <= read;
-      reads_pending <= reads_pending + 3'(read) - 3'(port_read);
+      reads <= reads_after;
+      read_open <= open_after;
+      reads_pending <= pending_after;
+      waiting <= !(issue ? ready_issue : (load ? ready_load : ready_hold));
       if (load) begin
         line_inside <= line_inside_next;
         column_inside <= column_inside_next;
@@ -182,21 +219,34 @@ module wte_layer_read #(
     end
   end
 
-  // slot of the issue cycle
-  slot_t       slot;
-  logic signed [15:0] offset;
+  // wipe distance of the candidate
+  // The distance is computed from the next column and kept in a register, so
+  // that the issue cycle takes it without arithmetic.
+  logic [10:0] candidate_distance;
 
-  assign offset = wipe_direction ? (16'(wipe_edge) - $signed({3'b000, column}))
-                                 : ($signed({3'b000, column}) - 16'(wipe_edge));
+  function automatic logic [10:0] wipe_distance(input logic [12:0] candidate_column);
+    logic signed [15:0] offset;
+    offset = wipe_direction ? (16'(wipe_edge) - $signed({3'b000, candidate_column}))
+                            : ($signed({3'b000, candidate_column}) - 16'(wipe_edge));
+    return (offset <= 16'sd0) ? 11'd0
+         : (offset >= 16'sd1024) ? 11'd1024
+         : offset[10:0];
+  endfunction
+
+  always_ff @(posedge clock) begin
+    if (load | issue) begin
+      candidate_distance <= wipe_distance(column_next);
+    end
+  end
+
+  // slot of the issue cycle
+  slot_t slot;
 
   assign slot.pixel = pixel_index;
   assign slot.phase = phase;
   assign slot.older = (window_count == 2'd2) | ((window_count == 2'd1) & read);
   assign slot.line_last = !continues;
   assign slot.straddle = straddle;
-  assign slot.distance = (offset <= 16'sd0) ? 11'd0
-                       : (offset >= 16'sd1024) ? 11'd1024
-                       : offset[10:0];
 
   // slot line to the window
   // Layer n blends 2n cycles after layer 0, so its slots wait those cycles
@@ -234,6 +284,23 @@ module wte_layer_read #(
     line_slot[1] <= slot;
     for (int k = 2; k <= WINDOW; k++) begin
       line_slot[k] <= line_slot[k-1];
+    end
+  end
+
+  // wipe factor on the slot line
+  // The product of distance and gain is formed in the cycle after the issue,
+  // while the parameter set of the pixel is still in place, and limited to
+  // 1024 in the cycle after that. With the wipe off the product is 1024.
+  logic [10:0] line_distance;
+  logic [21:0] line_product;
+  logic [10:0] line_wipe [WINDOW:3];
+
+  always_ff @(posedge line_clock) begin
+    line_distance <= candidate_distance;
+    line_product <= wipe_enable ? (22'(line_distance) * 22'(wipe_gain)) : 22'd1024;
+    line_wipe[3] <= (line_product > 22'd1024) ? 11'd1024 : line_product[10:0];
+    for (int k = 4; k <= WINDOW; k++) begin
+      line_wipe[k] <= line_wipe[k-1];
     end
   end
 
@@ -288,19 +355,16 @@ module wte_layer_read #(
   logic [37:0]       pair_near;
   logic [37:0]       pair_far;
   logic [5:0]        pair_phase;
-  logic [10:0]       pair_distance;
+  logic [10:0]       pair_wipe;
 
   logic              difference_clock;
   logic              difference_covered;
   logic              difference_first;
-  logic [9:0]        base [4];
-  logic signed [10:0] difference [4];
-  logic [5:0]        difference_phase;
-  logic [10:0]       difference_distance;
+  logic [10:0]       difference_wipe;
 
   logic              result_clock;
   logic [9:0]        result [4];
-  logic [10:0]       result_distance;
+  logic [10:0]       result_wipe;
 
   wte_clock_gate u_pair_gate (
     .clock       (clock),
@@ -333,14 +397,12 @@ module wte_layer_read #(
       difference_covered <= 1'b0;
       difference_first <= 1'b0;
       covered <= 1'b0;
-      first <= 1'b0;
     end else begin
       pair_covered <= line_covered[WINDOW];
       pair_first <= line_first[WINDOW];
       difference_covered <= pair_covered;
       difference_first <= pair_first;
       covered <= difference_covered;
-      first <= difference_first;
     end
   end
 
@@ -348,7 +410,7 @@ module wte_layer_read #(
     pair_near <= near_sample;
     pair_far <= far_sample;
     pair_phase <= window_slot.phase;
-    pair_distance <= window_slot.distance;
+    pair_wipe <= line_wipe[WINDOW];
   end
 
   // lanes: red, green, blue, key
@@ -364,32 +426,57 @@ module wte_layer_read #(
   endfunction
 
   always_ff @(posedge difference_clock) begin
-    for (int i = 0; i < 4; i++) begin
-      base[i] <= lane(pair_near, i);
-      difference[i] <= $signed({1'b0, lane(pair_far, i)}) - $signed({1'b0, lane(pair_near, i)});
-    end
-    difference_phase <= pair_phase;
-    difference_distance <= pair_distance;
+    difference_wipe <= pair_wipe;
   end
 
   always_ff @(posedge result_clock) begin
-    for (int i = 0; i < 4; i++) begin
-      result[i] <= 10'((($signed({1'b0, base[i], 6'b000000}) + difference[i] * $signed({1'b0, difference_phase})
+    result_wipe <= difference_wipe;
+  end
+
+  // Each lane keeps its own copy of the phase behind its own clock gate, so
+  // that one phase register drives one multiplier.
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    logic               lane_clock;
+    logic [9:0]         base;
+    logic signed [10:0] difference;
+    logic [5:0]         phase_copy;
+
+    wte_clock_gate u_lane_gate (
+      .clock       (clock),
+      .enable      (pair_covered),
+      .reset       (reset),
+      .scan_enable (scan_enable),
+      .gated_clock (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      base <= lane(pair_near, i);
+      difference <= $signed({1'b0, lane(pair_far, i)}) - $signed({1'b0, lane(pair_near, i)});
+      phase_copy <= pair_phase;
+    end
+
+    always_ff @(posedge result_clock) begin
+      result[i] <= 10'((($signed({1'b0, base, 6'b000000}) + difference * $signed({1'b0, phase_copy})
                         + 18'sd32) >>> 6));
     end
-    result_distance <= difference_distance;
   end
 
   assign red = result[0];
   assign green = result[1];
   assign blue = result[2];
   assign key = result[3][7:0];
-  assign distance = result_distance;
+  assign wipe = result_wipe;
+  assign first_ahead = difference_first;
 
   assign busy = (|line_read) | (|line_covered) | pair_covered | difference_covered | covered;
 
   // checks
   logic last_word_mark;
+  logic take_previous;
+
+  always_ff @(posedge clock) begin
+    take_previous <= take;
+  end
 
   assign last_word_mark = (window_slot.older & !window_slot.straddle) ? older_pixels[120] : newer_pixels[120];
 
@@ -399,6 +486,12 @@ module wte_layer_read #(
         else $error("layer %0d: read window holds three words", INDEX);
       assert (!(issue & covers) | held | fetched)
         else $error("layer %0d: pixel issued without its words", INDEX);
+      assert (ready == readiness(covers, straddle, window_count, read_open))
+        else $error("layer %0d: registered readiness out of step", INDEX);
+      assert (!(issue & covers) | (candidate_distance == wipe_distance(column)))
+        else $error("layer %0d: wipe distance out of step", INDEX);
+      assert (!(line_covered[1] & take_previous))
+        else $error("layer %0d: wipe product formed with the next parameter set", INDEX);
       assert (!(line_covered[WINDOW] & window_slot.line_last) | last_word_mark)
         else $error("layer %0d: last pixel of a line is not on the last word of the line", INDEX);
       assert (reads_pending <= 3'(INDEX + 1))

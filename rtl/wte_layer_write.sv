@@ -22,7 +22,7 @@ module wte_layer_write (
   output logic [119:0]  word_pixels,
   output logic [31:0]   word_keys,
   output logic [1:0]    word_marks,
-  output logic [1:0]    pending,
+  output logic [2:0]    pending,
   output logic          drained
 );
 
@@ -121,6 +121,15 @@ module wte_layer_write (
   end
 
   // vertical interpolation
+  // u * (64 - pv) + l * pv is taken as 64 * u + (l - u) * pv, with the
+  // difference and the product in separate stages. Each lane keeps its own
+  // copy of the phase behind its own clock gate, so that one phase register
+  // drives one multiplier instead of twelve.
+  logic        difference_clock;
+  logic        difference_valid;
+  logic [1:0]  difference_columns;
+  logic        difference_line_last;
+  logic        difference_frame_first;
   logic        mixed_clock;
   logic        mixed_valid;
   logic [37:0] mixed [3];
@@ -128,33 +137,75 @@ module wte_layer_write (
   logic        mixed_line_last;
   logic        mixed_frame_first;
 
-  // u * (64 - pv) + l * pv taken as 64 * u + (l - u) * pv
-  function automatic logic [9:0] mix(input logic [9:0] upper, input logic [9:0] lower, input logic [5:0] weight);
-    logic signed [10:0] difference;
-    logic signed [17:0] total;
-    difference = $signed({1'b0, lower}) - $signed({1'b0, upper});
-    total = $signed({2'b00, upper, 6'b000000}) + (difference * $signed({1'b0, weight})) + 18'sd32;
-    return 10'(total >>> 6);
+  // lanes: red, green, blue, key
+  function automatic logic [9:0] lane(input logic [37:0] value, input int index);
+    logic [9:0] field;
+    case (index)
+      0: field = value[37:28];
+      1: field = value[27:18];
+      2: field = value[17:8];
+      default: field = {2'b00, value[7:0]};
+    endcase
+    return field;
   endfunction
+
+  wte_clock_gate u_difference_gate (
+    .clock       (clock),
+    .enable      (capture_valid),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (difference_clock)
+  );
 
   wte_clock_gate u_mixed_gate (
     .clock       (clock),
-    .enable      (capture_valid),
+    .enable      (difference_valid),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (mixed_clock)
   );
 
+  always_ff @(posedge difference_clock) begin
+    difference_columns <= capture_columns;
+    difference_line_last <= capture_line_last;
+    difference_frame_first <= capture_frame_first;
+  end
+
   always_ff @(posedge mixed_clock) begin
-    for (int i = 0; i < 3; i++) begin
-      mixed[i][37:28] <= mix(capture_data[76 * i + 28 +: 10], capture_data[76 * i + 66 +: 10], capture_phase);
-      mixed[i][27:18] <= mix(capture_data[76 * i + 18 +: 10], capture_data[76 * i + 56 +: 10], capture_phase);
-      mixed[i][17:8] <= mix(capture_data[76 * i + 8 +: 10], capture_data[76 * i + 46 +: 10], capture_phase);
-      mixed[i][7:0] <= 8'(mix({2'b00, capture_data[76 * i +: 8]}, {2'b00, capture_data[76 * i + 38 +: 8]}, capture_phase));
+    mixed_columns <= difference_columns;
+    mixed_line_last <= difference_line_last;
+    mixed_frame_first <= difference_frame_first;
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_column
+    logic [9:0] result [4];
+
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+      logic               lane_clock;
+      logic [9:0]         upper;
+      logic signed [10:0] difference;
+      logic [5:0]         phase_copy;
+
+      wte_clock_gate u_lane_gate (
+        .clock       (clock),
+        .enable      (capture_valid),
+        .reset       (reset),
+        .scan_enable (scan_enable),
+        .gated_clock (lane_clock)
+      );
+
+      always_ff @(posedge lane_clock) begin
+        upper <= lane(capture_data[76 * i +: 38], k);
+        difference <= $signed({1'b0, lane(capture_data[76 * i + 38 +: 38], k)}) - $signed({1'b0, lane(capture_data[76 * i +: 38], k)});
+        phase_copy <= capture_phase;
+      end
+
+      assign result[k] = 10'(($signed({2'b00, upper, 6'b000000}) + difference * $signed({1'b0, phase_copy}) + 18'sd32) >>> 6);
     end
-    mixed_columns <= capture_columns;
-    mixed_line_last <= capture_line_last;
-    mixed_frame_first <= capture_frame_first;
+
+    always_ff @(posedge mixed_clock) begin
+      mixed[i] <= {result[0], result[1], result[2], result[3][7:0]};
+    end
   end
 
   // packing
@@ -227,13 +278,15 @@ module wte_layer_write (
   always_ff @(posedge clock) begin
     if (reset) begin
       capture_valid <= 1'b0;
+      difference_valid <= 1'b0;
       mixed_valid <= 1'b0;
       fill <= '0;
       flush <= 1'b0;
       frame_mark <= 1'b0;
     end else begin
       capture_valid <= beat_load;
-      mixed_valid <= capture_valid;
+      difference_valid <= capture_valid;
+      mixed_valid <= difference_valid;
       if (mixed_valid) begin
         if (total >= 3'd4) begin
           fill <= 2'(total - 3'd4);
@@ -250,8 +303,8 @@ module wte_layer_write (
     end
   end
 
-  assign pending = 2'(capture_valid) + 2'(mixed_valid) + 2'((fill != 2'd0) | flush);
-  assign drained = !capture_valid & !mixed_valid & !flush;
+  assign pending = 3'(capture_valid) + 3'(difference_valid) + 3'(mixed_valid) + 3'((fill != 2'd0) | flush);
+  assign drained = !capture_valid & !difference_valid & !mixed_valid & !flush;
 
   // checks
   always @(posedge clock) begin
