@@ -375,10 +375,10 @@ Floorplan
 ---------
 
 The outline is a rectangle three wide by two high, sized at RTL freeze for a
-utilization of 54%. The synthesized standard cells take 14,039 um2 (LEF area)
-and the eight macros 7,022 um2, so the core is 39,000 um2, or 241.60 by
-161.46 um. The die adds a margin of 2.16 um on each side, on the grid where
-rows meet the M2 tracks.
+utilization of 54%. In run place-2 the synthesized standard cells take
+13,988 um2 (LEF area) and the eight macros 7,022 um2, so the core is
+38,908 um2, or 241.38 by 161.19 um. The die adds a margin of 2.16 um on each
+side, on the grid where rows meet the M2 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +405,7 @@ east core edge, because rows under 14 um beside a macro get no taps. A key
 SRAM and the next layer's pixel SRAM stand back to back 4 um apart, with a
 hard placement blockage over the gap. With 2 um halos the row is
 4 x (16.72 + 8.36) + 3 x 4 + 8 x 2 = 128.3 um of macros, halos and gaps, and
-the remaining 113.3 um give four channels of 28.3 um between halos.
+the remaining 113.1 um give four channels of 28.2 um between halos.
 
 The fetch stream pins (266) are on the west edge in the 75 um above the
 macros, and the pixel stream pins (36) on the east edge above the macros.

@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) in functional mode against 941 ps, with the
+parasitics of the stage: placement estimates before the clock tree, global
+route estimates after it, extracted parasitics at sign-off. Area is the
+standard-cell area from the Liberty files, without the macros. The records
+below the table give cause and effect for the runs that changed the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - synth-layers4
+     - 7299f8b
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 106,382
+     - 20,926
+   * - synth-layers3
+     - 7299f8b with LAYERS = 3
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 81,258
+     - 15,917
+   * - place-1
+     - 7299f8b
+     - detailed placement
+     - -220.1
+     - -64,053
+     -
+     -
+     -
+     - 106,382
+     - 20,926
+
+   * - place-2
+     - 5f0e79b
+     - detailed placement
+     - -1.2
+     - -2.0
+     -
+     -
+     -
+     - 103,015
+     - 20,867
+
+Records
+-------
+
+* :doc:`synth-layers` (layer count against the size estimate)
+* :doc:`place-1` (first placement at 941 ps, and the RTL fixes that followed)
