@@ -63,8 +63,20 @@ below the table give cause and effect for the runs that changed the design.
      - 103,015
      - 20,867
 
+   * - cts-1
+     - 53871c4
+     - clock tree
+     - -249.6
+     - -8,951
+     - -115.9 (FF)
+     -
+     -
+     - 103,015
+     - 20,867
+
 Records
 -------
 
 * :doc:`synth-layers` (layer count against the size estimate)
 * :doc:`place-1` (first placement at 941 ps, and the RTL fixes that followed)
+* :doc:`cts-1` (first clock tree: depth, skew and the causes of its misses)
