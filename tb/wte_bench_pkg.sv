@@ -625,7 +625,7 @@ package wte_bench_pkg;
         @(posedge vif.core_clk);
     endtask
 
-    // helpers of the runs
+    // common steps of the runs
 
     task after_edge();
       @(posedge vif.core_clk);
