@@ -129,3 +129,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# clock tree, routing, finishing and views
+include flow/backend.mk

@@ -1,0 +1,81 @@
+# clock tree, routing and finishing settings
+# Clock nets route on M4 to M7. Kept to M5 and M6 alone, global routing had
+# not removed its overflow after an hour.
+export CLOCK_LAYERS := M4-M7
+export CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+export HOLD_MARGIN := 10
+export ROUTING_ADJUSTMENT := 0.25
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+VIEW_CORNERS := slow typical fast
+
+# KLayout reads the DEF with these LEFs, and the cells' layout from the GDS.
+# The fakeram macros ship no layout and stay empty in the stream.
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+VIEWS = $(BUILD)/views
+
+.PHONY: cts global-route route finish views
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_2_route.odb
+finish: $(BUILD)/final.gds $(BUILD)/final.png
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wte_$(corner).lib) $(VIEWS)/wte.lef \
+  $(VIEWS)/wte_func.sdc $(VIEWS)/wte_shift.sdc
+
+# clock tree
+$(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
+	$(call stamp,flow/cts.tcl $(TIMING_INPUTS),$(CLOCK_LAYERS) $(CLOCK_BUFFER) $(HOLD_MARGIN) $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(NUM_CORES),$<)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256 | $(BUILD)/3_3_place.odb
+	$(call run,$(OPENROAD) flow/cts.tcl,4_cts)
+
+# routing
+# global-route stops after global routing and its timing, to judge a change
+# without the detailed router.
+global-route: $(BUILD)/4_cts.odb
+	$(call run,GLOBAL_ROUTE_ONLY=1 $(OPENROAD) flow/route.tcl,5_1_grt)
+
+$(STAMPS)/route.sha256: $(STAMPS)/cts.sha256 FORCE
+	$(call stamp,flow/route.tcl $(TIMING_INPUTS),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(NUM_CORES),$<)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256 | $(BUILD)/4_cts.odb
+	$(call run,$(OPENROAD) flow/route.tcl,5_route)
+
+# fill, netlist and layout
+$(STAMPS)/finish.sha256: $(STAMPS)/route.sha256 FORCE
+	$(call stamp,flow/finish.tcl $(KLAYOUT_LEFS) $(CELL_GDS),$(FILL_CELLS),$<)
+
+$(BUILD)/final.odb: $(STAMPS)/finish.sha256 | $(BUILD)/5_2_route.odb
+	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl,6_finish)
+
+$(BUILD)/final.png $(VIEWS)/wte.lef: $(BUILD)/final.odb
+
+# The LEF paths of the layer map's technology file count from the DEF's
+# folder, and a DEF read against wrong paths loses its vias with warnings only.
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(KLAYOUT_LEFS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+	$(call run,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=wte -rd in_def=$(BUILD)/final.def \
+	  -rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,6_gds)
+
+# hand-off views
+$(STAMPS)/views.sha256: $(STAMPS)/finish.sha256 FORCE
+	$(call stamp,flow/views.tcl constraints/wte_func.sdc constraints/wte_shift.sdc,$(VIEW_CORNERS),$<)
+
+$(VIEWS)/wte_%.sdc: constraints/wte_%.sdc $(STAMPS)/views.sha256
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing models are written without the ports' driving cell, which
+# write_timing_model would count into every arc.
+$(VIEWS)/wte_func_views.sdc: constraints/wte_func.sdc $(STAMPS)/views.sha256
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/wte_%.lib: $(STAMPS)/views.sha256 $(VIEWS)/wte_func_views.sdc | $(BUILD)/final.odb
+	$(call run,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,7_views_$*)

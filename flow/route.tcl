@@ -1,0 +1,78 @@
+source flow/common.tcl
+set build $::env(BUILD)
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+load_timing {slow fast} constraints/wte_func.sdc
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+
+# clock trunk rule
+# The tree was built without rules because repair_timing stops on them
+# (ODB-0445). Every clock net that reaches no register gets double width and
+# spacing here instead.
+create_ndr -name clock_trunk -spacing *2 -width *2
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set drives_clock 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set drives_clock 1
+      }
+    }
+    if {!$drives_clock} { incr registers }
+  }
+  if {$registers == 0} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunks
+  }
+}
+puts "$trunks clock trunk nets on double width and spacing"
+
+# global route
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+file mkdir $build/reports
+pin_access
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+write_db $build/5_1_grt.odb
+
+# timing at global route
+# Hold is timed with scan_en free, so the chains count, and setup with
+# scan_en held low as in the functional mode.
+estimate_parasitics -global_routing
+report_clock_skew -setup -scenes slow -digits 1
+report_clock_skew -hold -scenes fast -digits 1
+report_clock_latency -clocks core_clk -scenes slow -digits 1
+report_clock_latency -clocks core_clk -scenes fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow
+foreach {side label} {min hold max setup} {
+  if {$side eq "max"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "global route %s %s: wns %.1f ps, tns %.1f ps" $label $corner \
+      [expr {min(0, [sta::worst_slack_scene $scene $side]) * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+  }
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $build/reports/5_1_grt_setup.rpt
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $build/reports/5_1_grt_hold.rpt
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
+  exit
+}
+
+# detailed route
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# The kit's LEFs carry no antenna rules, so the check finds nothing and no
+# diode is inserted.
+check_antennas -report_file $build/reports/5_2_antennas.rpt
+write_db $build/5_2_route.odb
