@@ -40,10 +40,13 @@ for both modes, and the flow through synthesis, floorplan, power grid, global
 placement, scan insertion and detailed placement. The bench, design and lock
 checks and the mutant check pass in `signoff`.
 
-Open: clock tree, routing, GDS and the full sign-off run in both modes, RTL
-freeze, the leakage-recovery ECO, coverage, timing with the reserved M7 tracks
-filled, and the run at `LAYERS = 3`. Known misses stand in `signoff/pending`
-once a full run has been made.
+Open: the clock tree, routing, finishing and view stages exist (`make cts`,
+`make route`, `make finish`, `make views`) but have not converged. The first
+clock tree (runs/cts-1.rst) missed setup by 250 ps and hold by 116 ps, with a
+skew of 320 ps, and its causes are listed there. Also open: GDS and the full
+sign-off run in both modes, RTL freeze, the leakage-recovery ECO, coverage,
+timing with the reserved M7 tracks filled, and the run at `LAYERS = 3`. Known
+misses will stand in `signoff/pending` once a full run has been made.
 
 The block is flat, so the check of flat timing across a hierarchy does not
 apply.
@@ -62,6 +65,8 @@ OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
 | `make ci-flow` | synthesis through scan insertion, and the Vt mix |
 | `make ci-early` | `signoff run --early` on the placed database |
 | `make ci-floorplan` | the floorplan and scan target check |
+| `make cts`, `make route`, `make finish`, `make views` | clock tree, routing, fill and GDS, hand-off views |
+| `make picture` | the layout picture in doc/ |
 | `make four-state` | the four-state simulation of the RTL |
 | `make scan-shift` | the scan shift simulation through every chain |
 
