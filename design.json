@@ -4,6 +4,7 @@
     "rtl/wte_pkg.sv",
     "rtl/wte_sync.sv",
     "rtl/wte_reset_sync.sv",
+    "rtl/wte_reset_replica.sv",
     "rtl/wte_clock_gate.sv",
     "rtl/wte_sram_pixel.sv",
     "rtl/wte_sram_key.sv",

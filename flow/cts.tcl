@@ -210,6 +210,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Slew and load are repaired with scan_en free, since its tree switches in
+# the shift mode. This also buffers the enables of clock gates that the tree
+# builder cloned.
+repair_design
+
 # Setup is repaired with scan_en held low as in the functional mode, since
 # its paths into the scan and clock gate enables are not timed at the core
 # period. Hold is repaired with scan_en free, so the chains get theirs too.

@@ -170,7 +170,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths [expr {$total / $chains + ($chain < $total % $chains)}]
 }
 
-# The reg_clk segment opens the chain whose strip holds its mean place.
+# The reg_clk segment joins the chain whose strip holds its mean place.
 set core_box [$block getCoreArea]
 set register_units [units_of $register_flops]
 set mean_x 0
@@ -215,13 +215,32 @@ puts $chain_file "# chain position instance cell clock"
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $orders $chain]
   if {$chain == $register_chain} {
-    set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
-    set last [lindex $register_order end]
-    connect_pin $lockup CLK [[$last findITerm CLK] getNet]
-    lassign [$last getLocation] x y
-    $lockup setLocation $x $y
-    $lockup setPlacementStatus PLACED
-    set members [concat $register_order [list $lockup] $members]
+    # The reg_clk segment sits inside the chain between two lockup latches,
+    # so that scan_in and scan_out meet only core_clk flops, as their
+    # budgets assume. It goes in where the core order passes nearest to it.
+    lassign [[lindex $register_order 0] getLocation] register_x register_y
+    set split 1
+    set best ""
+    for {set index 1} {$index < [llength $members]} {incr index} {
+      if {[dict exists $second_of [lindex $members [expr {$index - 1}]]]} continue
+      lassign [[lindex $members $index] getLocation] x y
+      set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set split $index
+      }
+    }
+    set lockups {}
+    foreach side {entry exit} launch [list [lindex $members [expr {$split - 1}]] [lindex $register_order end]] {
+      set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$side"]
+      connect_pin $lockup CLK [[$launch findITerm CLK] getNet]
+      lassign [$launch getLocation] x y
+      $lockup setLocation $x $y
+      $lockup setPlacementStatus PLACED
+      lappend lockups $lockup
+    }
+    set members [concat [lrange $members 0 [expr {$split - 1}]] [lindex $lockups 0] \
+      $register_order [lindex $lockups 1] [lrange $members $split end]]
   }
 
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -252,8 +271,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbInst_destroy $tie_cell
     odb::dbNet_destroy $tie
   }
-  puts [format "chain %d: %d flops%s" $chain [expr {[llength $members] - ($chain == $register_chain)}] \
-    [expr {$chain == $register_chain ? ", reg_clk segment of [llength $register_order] and a lockup latch" : ""}]]
+  puts [format "chain %d: %d flops%s" $chain [expr {[llength $members] - 2 * ($chain == $register_chain)}] \
+    [expr {$chain == $register_chain ? ", reg_clk segment of [llength $register_order] between two lockup latches" : ""}]]
 }
 close $chain_file
 

@@ -53,9 +53,11 @@ module wte
     .reset   (core_rst_early)
   );
 
-  always_ff @(posedge core_clk) begin
-    core_rst <= core_rst_early;
-  end
+  wte_reset_replica u_core_reset_replica (
+    .clock       (core_clk),
+    .reset_early (core_rst_early),
+    .reset       (core_rst)
+  );
 
   // control plane
   frame_params_t     frame_params;

@@ -22,9 +22,11 @@ module wte_fetch_input #(
 
   logic reset;
 
-  always_ff @(posedge clock) begin
-    reset <= reset_early;
-  end
+  wte_reset_replica u_reset_replica (
+    .clock       (clock),
+    .reset_early (reset_early),
+    .reset       (reset)
+  );
 
   // head and spare entries
   logic         head_valid;

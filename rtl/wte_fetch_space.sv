@@ -21,9 +21,11 @@ module wte_fetch_space #(
 
   logic reset;
 
-  always_ff @(posedge clock) begin
-    reset <= reset_early;
-  end
+  wte_reset_replica u_reset_replica (
+    .clock       (clock),
+    .reset_early (reset_early),
+    .reset       (reset)
+  );
 
   for (genvar n = 0; n < LAYERS; n++) begin : g_layer
     logic [10:0] total;

@@ -35,9 +35,11 @@ module wte_issue
 
   logic reset;
 
-  always_ff @(posedge clock) begin
-    reset <= reset_early;
-  end
+  wte_reset_replica u_reset_replica (
+    .clock       (clock),
+    .reset_early (reset_early),
+    .reset       (reset)
+  );
 
   // frame parameters
   logic        params_clock;

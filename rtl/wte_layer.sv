@@ -37,9 +37,11 @@ module wte_layer
 
   logic reset;
 
-  always_ff @(posedge clock) begin
-    reset <= reset_early;
-  end
+  wte_reset_replica u_reset_replica (
+    .clock       (clock),
+    .reset_early (reset_early),
+    .reset       (reset)
+  );
 
   // layer clock
   // The blend stage stays on the free clock because the color of the layers

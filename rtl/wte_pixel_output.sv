@@ -21,9 +21,11 @@ module wte_pixel_output #(
 
   logic reset;
 
-  always_ff @(posedge clock) begin
-    reset <= reset_early;
-  end
+  wte_reset_replica u_reset_replica (
+    .clock       (clock),
+    .reset_early (reset_early),
+    .reset       (reset)
+  );
 
   // output register
   logic        output_clock;
@@ -57,12 +59,15 @@ module wte_pixel_output #(
   assign bypass = port_load & (count == '0) & output_valid;
   assign buffer_write = output_valid & !bypass;
 
+  // An entry is written whenever a pixel arrives, even one that bypasses the
+  // buffer, because the free slot may take it. This keeps pixel_tready off
+  // the entry gates, which sit early on the clock tree.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clock;
 
     wte_clock_gate u_entry_gate (
       .clock       (clock),
-      .enable      (buffer_write & (write_slot == POINTER'(i))),
+      .enable      (output_valid & (write_slot == POINTER'(i))),
       .reset       (reset),
       .scan_enable (scan_enable),
       .gated_clock (entry_clock)
@@ -98,23 +103,18 @@ module wte_pixel_output #(
   end
 
   // port register
-  logic        port_clock;
   logic [31:0] port_entry;
 
   assign port_entry = (count != '0) ? entry[read_slot] : output_entry;
 
-  wte_clock_gate u_port_gate (
-    .clock       (clock),
-    .enable      (buffer_read | bypass),
-    .reset       (reset),
-    .scan_enable (scan_enable),
-    .gated_clock (port_clock)
-  );
-
-  always_ff @(posedge port_clock) begin
-    pixel_tuser <= port_entry[31];
-    pixel_tlast <= port_entry[30];
-    pixel_tdata <= {2'b00, port_entry[29:0]};
+  // The port register takes an enable on its data pins rather than a clock
+  // gate, since the enable follows pixel_tready within the cycle.
+  always_ff @(posedge clock) begin
+    if (buffer_read | bypass) begin
+      pixel_tuser <= port_entry[31];
+      pixel_tlast <= port_entry[30];
+      pixel_tdata <= {2'b00, port_entry[29:0]};
+    end
   end
 
   // the valid port is held low one stage ahead of the logic behind it
