@@ -339,7 +339,9 @@ have a typical view only.
 Each domain has its own active-low reset, asserted asynchronously at the pin
 and released through a reset synchronizer in its own domain. Behind the
 synchronizer, registers are reset synchronously from replicated reset
-registers, because no ASAP7 scan flop has an asynchronous reset. Valid bits
+registers, because no ASAP7 scan flop has an asynchronous reset. Each unit
+and each layer has its own replica, instantiated as a library flop so that
+synthesis cannot merge the copies. Valid bits
 and control state are reset, datapath registers are not. Every clock gate is
 open while its domain is in reset. The handshake outputs ``fetch_tready``,
 ``fetch_space``, ``pixel_tvalid`` and ``reg_ack`` take their reset one stage
@@ -492,7 +494,8 @@ Scan and threshold voltage
 Full scan uses eight chains balanced to within one flop, stitched by location
 after global placement. Flops are swapped to ``SDFH``, which has only an
 inverted output, so every chain inverts at each stage. A ``DLLx1`` lockup
-latch separates the reg_clk segment from the core_clk segment of its chain.
+latch stands at each end of the reg_clk segment, which lies inside its chain
+so that every ``scan_in`` and ``scan_out`` meets a core_clk flop.
 The two stages of a synchronizer stay adjacent in a chain, so that no chain
 ends on a first stage, and the flops of the reset synchronizers, which have an
 asynchronous reset, are not scanned. The scan ports stand in the RTL with
