@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow that decided something. Timing is at the slow
 corner (SS, 0.63 V, 100 C) in functional mode against 941 ps, with the
 parasitics of the stage: placement estimates before the clock tree, global
-route estimates after it, extracted parasitics at sign-off. Area is the
-standard-cell area from the Liberty files, without the macros. The records
+route estimates after it, extracted parasitics at sign-off. Area is
+synthesis's Liberty area of the netlist, the eight macros (7,022 um2)
+included. The records
 below the table give cause and effect for the runs that changed the design.
 
 .. list-table::
