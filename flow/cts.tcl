@@ -199,21 +199,26 @@ foreach entry $sram_clocks {
 }
 report_corners "tree"
 
+# Slew and load are repaired with scan_en free, since its tree switches in
+# the shift mode. This also buffers the enables of clock gates that the tree
+# builder cloned. It runs before the tree is marked, because the
+# scan_en tree must reach the gates' SE pins.
+repair_design
+
 # timing repair
-# The tree keeps its buffers, gates and flavor through the repairs and the
-# later leakage recovery. global_connect skips these instances from now on.
+# The tree keeps its buffers and flavor through the repairs and the later
+# leakage recovery. The clock gates stay free, since a dont_touch gate takes
+# no buffer on its enables, and ICG is a dont_use cell, so none is resized.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
 }
-
-# Slew and load are repaired with scan_en free, since its tree switches in
-# the shift mode. This also buffers the enables of clock gates that the tree
-# builder cloned.
-repair_design
 
 # Setup is repaired with scan_en held low as in the functional mode, since
 # its paths into the scan and clock gate enables are not timed at the core
