@@ -371,7 +371,9 @@ Clock gates are explicit ICG wrappers, one for each register group with a
 common enable (pipeline stage valid, capture enable, register write). Their
 test enable is ``scan_en``. An idle layer stops the clocks of its write path,
 FIFO, read path and alpha. Its blend stage keeps running, because it passes
-the color of the layers below.
+the color of the layers below. Gates are never nested: the layer's activity
+enters the enable of each of its gates, so that every gate is one level below
+the root of the tree.
 
 Floorplan
 ---------

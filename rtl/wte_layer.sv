@@ -43,10 +43,13 @@ module wte_layer
     .reset       (reset)
   );
 
-  // layer clock
-  // The blend stage stays on the free clock because the color of the layers
+  // layer activity
+  // An idle layer stops every clock of its write path, FIFO, read path and
+  // alpha. Each of their gates takes the activity into its own enable rather
+  // than sitting below a gate for the whole layer, whose enable would be
+  // checked against a clock far ahead of the registers that drive it. The
+  // blend stage stays on the free clock because the color of the layers
   // below passes through it while this layer is idle.
-  logic layer_clock;
   logic awake;
   logic drained;
   logic read_active;
@@ -58,14 +61,6 @@ module wte_layer
   assign awake = receiving | !drained | set_ready_write | set_take_read | read_active
                | (stored != 9'd0) | (staged != 3'd0) | read_busy | alpha_busy;
 
-  wte_clock_gate u_clock_gate (
-    .clock       (clock),
-    .enable      (awake),
-    .reset       (reset),
-    .scan_enable (scan_enable),
-    .gated_clock (layer_clock)
-  );
-
   // write path
   logic         word_valid;
   logic [119:0] word_pixels;
@@ -74,9 +69,10 @@ module wte_layer
   logic [2:0]   pending;
 
   wte_layer_write u_write (
-    .clock       (layer_clock),
+    .clock       (clock),
     .reset       (reset),
     .scan_enable (scan_enable),
+    .awake       (awake),
     .next_active  (params.active),
     .next_columns (params.fetch_columns),
     .next_lines   (params.fetch_lines),
@@ -106,9 +102,10 @@ module wte_layer
   logic [2:0]   staged_next;
 
   wte_layer_fifo u_fifo (
-    .clock        (layer_clock),
+    .clock        (clock),
     .reset        (reset),
     .scan_enable  (scan_enable),
+    .awake        (awake),
     .word_valid   (word_valid),
     .word_pixels  (word_pixels),
     .word_keys    (word_keys),
@@ -137,9 +134,10 @@ module wte_layer
   wte_layer_read #(
     .INDEX (INDEX)
   ) u_read (
-    .clock        (layer_clock),
+    .clock        (clock),
     .reset        (reset),
     .scan_enable  (scan_enable),
+    .awake        (awake),
     .next_active         (params.active),
     .next_column_start   (params.column_start),
     .next_column_end     (params.column_end),
@@ -183,9 +181,10 @@ module wte_layer
   logic [10:0] alpha [3];
 
   wte_layer_alpha u_alpha (
-    .clock         (layer_clock),
+    .clock         (clock),
     .reset         (reset),
     .scan_enable   (scan_enable),
+    .awake         (awake),
     .fade          (fade),
     .covered       (read_covered),
     .first_ahead   (read_first_ahead),

@@ -2,6 +2,7 @@ module wte_layer_alpha (
   input  logic        clock,
   input  logic        reset,
   input  logic        scan_enable,
+  input  logic        awake,
 
   input  logic [10:0] fade,
 
@@ -18,6 +19,17 @@ module wte_layer_alpha (
   output logic        busy
 );
 
+  // clock of the registers without a gate of their own
+  logic awake_clock;
+
+  wte_clock_gate u_awake_gate (
+    .clock       (clock),
+    .enable      (awake),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (awake_clock)
+  );
+
   // fade of the frame at this stage
   // The read side takes the next parameter set while pixels of the frame
   // before are still in flight, so this stage keeps its own copy. It is
@@ -29,7 +41,7 @@ module wte_layer_alpha (
 
   wte_clock_gate u_frame_gate (
     .clock       (clock),
-    .enable      (first_ahead),
+    .enable      (awake & first_ahead),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (frame_clock)
@@ -73,7 +85,7 @@ module wte_layer_alpha (
 
   wte_clock_gate u_level_gate (
     .clock       (clock),
-    .enable      (covered),
+    .enable      (awake & covered),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (level_clock)
@@ -121,7 +133,7 @@ module wte_layer_alpha (
 
     wte_clock_gate u_alpha_gate (
       .clock       (clock),
-      .enable      (level_covered | alpha_covered),
+      .enable      (awake & (level_covered | alpha_covered)),
       .reset       (reset),
       .scan_enable (scan_enable),
       .gated_clock (alpha_clock)
@@ -140,7 +152,7 @@ module wte_layer_alpha (
 
   wte_clock_gate u_color_gate (
     .clock       (clock),
-    .enable      (level_covered),
+    .enable      (awake & level_covered),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (color_clock)
@@ -150,7 +162,7 @@ module wte_layer_alpha (
     color <= level_color;
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge awake_clock) begin
     if (reset) begin
       level_covered <= 1'b0;
       alpha_covered <= 1'b0;

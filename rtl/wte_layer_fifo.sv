@@ -2,6 +2,7 @@ module wte_layer_fifo (
   input  logic         clock,
   input  logic         reset,
   input  logic         scan_enable,
+  input  logic         awake,
 
   input  logic         word_valid,
   input  logic [119:0] word_pixels,
@@ -17,6 +18,17 @@ module wte_layer_fifo (
   output logic [2:0]   staged_next,
   output logic [8:0]   stored
 );
+
+  // clock of the registers without a gate of their own
+  logic awake_clock;
+
+  wte_clock_gate u_awake_gate (
+    .clock       (clock),
+    .enable      (awake),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (awake_clock)
+  );
 
   localparam int SLOTS = 5;
 
@@ -44,7 +56,7 @@ module wte_layer_fifo (
 
     wte_clock_gate u_slot_gate (
       .clock       (clock),
-      .enable      (slot_push & (write_slot == 3'(i))),
+      .enable      (awake & (slot_push & (write_slot == 3'(i)))),
       .reset       (reset),
       .scan_enable (scan_enable),
       .gated_clock (slot_clock)
@@ -64,7 +76,7 @@ module wte_layer_fifo (
 
   wte_clock_gate u_write_gate (
     .clock       (clock),
-    .enable      (write_free & (word_valid | (slot_count != 3'd0))),
+    .enable      (awake & (write_free & (word_valid | (slot_count != 3'd0)))),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (write_clock)
@@ -87,7 +99,7 @@ module wte_layer_fifo (
   assign written_next = written + 9'(port_write);
   assign staged_next = staged + 3'(word_valid) - 3'(port_write);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge awake_clock) begin
     if (reset) begin
       write_slot <= '0;
       head_slot <= '0;
@@ -123,7 +135,7 @@ module wte_layer_fifo (
   assign pixel_data = pixel_word[121:0];
 
   wte_sram_pixel u_pixel_sram (
-    .clock        (clock),
+    .clock        (awake_clock),
     .enable       (port_read | port_write),
     .write_enable (port_write),
     .address      (port_read ? read_count[7:0] : written[7:0]),
@@ -132,7 +144,7 @@ module wte_layer_fifo (
   );
 
   wte_sram_key u_key_sram (
-    .clock        (clock),
+    .clock        (awake_clock),
     .enable       (port_read | port_write),
     .write_enable (port_write),
     .address      (port_read ? read_count[7:0] : written[7:0]),
@@ -141,7 +153,7 @@ module wte_layer_fifo (
   );
 
   // checks
-  always @(posedge clock) begin
+  always @(posedge awake_clock) begin
     if (!reset) begin
       assert (!(slot_push & !slot_pop & (slot_count == 3'(SLOTS))))
         else $error("staging overflow");

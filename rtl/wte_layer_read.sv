@@ -4,6 +4,7 @@ module wte_layer_read #(
   input  logic          clock,
   input  logic          reset,
   input  logic          scan_enable,
+  input  logic          awake,
 
   input  logic               next_active,
   input  logic [12:0]        next_column_start,
@@ -46,6 +47,17 @@ module wte_layer_read #(
   output logic          busy
 );
 
+  // clock of the registers without a gate of their own
+  logic awake_clock;
+
+  wte_clock_gate u_awake_gate (
+    .clock       (clock),
+    .enable      (awake),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (awake_clock)
+  );
+
   // slot positions after the issue cycle
   localparam int PORT = 2 * INDEX + 1;
   localparam int DATA = 2 * INDEX + 2;
@@ -78,7 +90,7 @@ module wte_layer_read #(
 
   wte_clock_gate u_params_gate (
     .clock       (clock),
-    .enable      (take),
+    .enable      (awake & take),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (params_clock)
@@ -191,7 +203,7 @@ module wte_layer_read #(
 
   assign ready = !waiting;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge awake_clock) begin
     if (reset) begin
       line_inside <= 1'b0;
       column_inside <= 1'b0;
@@ -233,7 +245,7 @@ module wte_layer_read #(
          : offset[10:0];
   endfunction
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge awake_clock) begin
     if (load | issue) begin
       candidate_distance <= wipe_distance(column_next);
     end
@@ -262,13 +274,13 @@ module wte_layer_read #(
 
   wte_clock_gate u_line_gate (
     .clock       (clock),
-    .enable      (line_enable),
+    .enable      (awake & line_enable),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (line_clock)
   );
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge awake_clock) begin
     if (reset) begin
       line_read <= '0;
       line_covered <= '0;
@@ -315,7 +327,7 @@ module wte_layer_read #(
 
   wte_clock_gate u_window_gate (
     .clock       (clock),
-    .enable      (line_read[DATA]),
+    .enable      (awake & line_read[DATA]),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (window_clock)
@@ -368,7 +380,7 @@ module wte_layer_read #(
 
   wte_clock_gate u_pair_gate (
     .clock       (clock),
-    .enable      (line_covered[WINDOW]),
+    .enable      (awake & line_covered[WINDOW]),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (pair_clock)
@@ -376,7 +388,7 @@ module wte_layer_read #(
 
   wte_clock_gate u_difference_gate (
     .clock       (clock),
-    .enable      (pair_covered),
+    .enable      (awake & pair_covered),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (difference_clock)
@@ -384,13 +396,13 @@ module wte_layer_read #(
 
   wte_clock_gate u_result_gate (
     .clock       (clock),
-    .enable      (difference_covered),
+    .enable      (awake & difference_covered),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (result_clock)
   );
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge awake_clock) begin
     if (reset) begin
       pair_covered <= 1'b0;
       pair_first <= 1'b0;
@@ -443,7 +455,7 @@ module wte_layer_read #(
 
     wte_clock_gate u_lane_gate (
       .clock       (clock),
-      .enable      (pair_covered),
+      .enable      (awake & pair_covered),
       .reset       (reset),
       .scan_enable (scan_enable),
       .gated_clock (lane_clock)
@@ -474,13 +486,13 @@ module wte_layer_read #(
   logic last_word_mark;
   logic take_previous;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge awake_clock) begin
     take_previous <= take;
   end
 
   assign last_word_mark = (window_slot.older & !window_slot.straddle) ? older_pixels[120] : newer_pixels[120];
 
-  always @(posedge clock) begin
+  always @(posedge awake_clock) begin
     if (!reset) begin
       assert (window_count != 2'd3)
         else $error("layer %0d: read window holds three words", INDEX);

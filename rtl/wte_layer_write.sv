@@ -2,6 +2,7 @@ module wte_layer_write (
   input  logic          clock,
   input  logic          reset,
   input  logic          scan_enable,
+  input  logic          awake,
 
   input  logic          next_active,
   input  logic [14:0]   next_columns,
@@ -26,6 +27,17 @@ module wte_layer_write (
   output logic          drained
 );
 
+  // clock of the registers without a gate of their own
+  logic awake_clock;
+
+  wte_clock_gate u_awake_gate (
+    .clock       (clock),
+    .enable      (awake),
+    .reset       (reset),
+    .scan_enable (scan_enable),
+    .gated_clock (awake_clock)
+  );
+
   // parameter set of the fetch frame
   logic        params_clock;
   logic [14:0] columns;
@@ -36,7 +48,7 @@ module wte_layer_write (
 
   wte_clock_gate u_params_gate (
     .clock       (clock),
-    .enable      (set_take),
+    .enable      (awake & set_take),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (params_clock)
@@ -63,7 +75,7 @@ module wte_layer_write (
   assign frame_last = line_last & (line_count + 13'd1 == lines);
   assign beat_columns = line_last ? remaining[1:0] : 2'd3;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge awake_clock) begin
     if (reset) begin
       receiving <= 1'b0;
       column_count <= '0;
@@ -106,7 +118,7 @@ module wte_layer_write (
 
   wte_clock_gate u_capture_gate (
     .clock       (clock),
-    .enable      (beat_load),
+    .enable      (awake & beat_load),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (capture_clock)
@@ -151,7 +163,7 @@ module wte_layer_write (
 
   wte_clock_gate u_difference_gate (
     .clock       (clock),
-    .enable      (capture_valid),
+    .enable      (awake & capture_valid),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (difference_clock)
@@ -159,7 +171,7 @@ module wte_layer_write (
 
   wte_clock_gate u_mixed_gate (
     .clock       (clock),
-    .enable      (difference_valid),
+    .enable      (awake & difference_valid),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (mixed_clock)
@@ -188,7 +200,7 @@ module wte_layer_write (
 
       wte_clock_gate u_lane_gate (
         .clock       (clock),
-        .enable      (capture_valid),
+        .enable      (awake & capture_valid),
         .reset       (reset),
         .scan_enable (scan_enable),
         .gated_clock (lane_clock)
@@ -259,7 +271,7 @@ module wte_layer_write (
 
   wte_clock_gate u_packing_gate (
     .clock       (clock),
-    .enable      (mixed_valid),
+    .enable      (awake & mixed_valid),
     .reset       (reset),
     .scan_enable (scan_enable),
     .gated_clock (packing_clock)
@@ -275,7 +287,7 @@ module wte_layer_write (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge awake_clock) begin
     if (reset) begin
       capture_valid <= 1'b0;
       difference_valid <= 1'b0;
@@ -307,7 +319,7 @@ module wte_layer_write (
   assign drained = !capture_valid & !difference_valid & !mixed_valid & !flush;
 
   // checks
-  always @(posedge clock) begin
+  always @(posedge awake_clock) begin
     if (!reset) begin
       assert (!(flush & mixed_valid & mixed_line_last))
         else $error("a line remainder and a one-beat line meet at the packer");
