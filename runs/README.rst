@@ -6,8 +6,8 @@ corner (SS, 0.63 V, 100 C) in functional mode against 941 ps, with the
 parasitics of the stage: placement estimates before the clock tree, global
 route estimates after it, extracted parasitics at sign-off. Area is
 synthesis's Liberty area of the netlist, the eight macros (7,022 um2)
-included. The records
-below the table give cause and effect for the runs that changed the design.
+included. The records below the table give cause and effect for the runs
+that changed the design.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +75,31 @@ below the table give cause and effect for the runs that changed the design.
      - 103,015
      - 20,867
 
+   * - cts-2
+     - 9b0fdfb
+     - clock tree
+     - -95.3
+     - -4,170
+     - -1.3 (FF)
+     -
+     -
+     - 102,705
+     - 20,837
+   * - cts-3
+     - 2a8af4f
+     - clock tree
+     - -22.7
+     - -40.7
+     - 0.0
+     -
+     -
+     - 103,303
+     - 20,924
+
 Records
 -------
 
 * :doc:`synth-layers` (layer count against the size estimate)
 * :doc:`place-1` (first placement at 941 ps, and the RTL fixes that followed)
 * :doc:`cts-1` (first clock tree: depth, skew and the causes of its misses)
+* :doc:`cts-2` (second clock tree: the nested layer gates and their delay strings)
