@@ -108,9 +108,10 @@ module wte_pixel_output #(
   assign port_entry = (count != '0) ? entry[read_slot] : output_entry;
 
   // The port register takes an enable on its data pins rather than a clock
-  // gate, since the enable follows pixel_tready within the cycle.
+  // gate, since the enable follows pixel_tready within the cycle. It also
+  // loads in reset, so that the frame marks leave reset known.
   always_ff @(posedge clock) begin
-    if (buffer_read | bypass) begin
+    if (reset | buffer_read | bypass) begin
       pixel_tuser <= port_entry[31];
       pixel_tlast <= port_entry[30];
       pixel_tdata <= {2'b00, port_entry[29:0]};

@@ -335,6 +335,7 @@ package wte_bench_pkg;
     task core_reset_start();
       clear_time();
       vif.core_rst_n = 0;
+      checks_on = 1;
       core_fall_time = $realtime;
       core_fall_edges = 0;
       reg_edges_core_fall = 0;
@@ -1701,11 +1702,11 @@ package wte_bench_pkg;
       void'($urandom(run_seed));
       gradient = $test$plusargs("gradient");
 
-      // power-up: the state is whatever the simulator gave, so nothing is judged before the reset
+      // power-up: the state is whatever the simulator gave, so nothing is judged
+      // before the reset, and the checks start once core_rst_n is low
       vif.core_rst_n = 1;
       vif.reg_rst_n = 1;
       wait_core(20);
-      checks_on = 1;
       both_reset();
       wait_core(10);
 
