@@ -107,7 +107,7 @@ $(BUILD)/3_3_place.odb: $(STAMPS)/place.sha256 | $(BUILD)/3_2_scan.odb
 include tests/checks.mk
 
 ci-bench:
-	signoff run signoff/wte.toml --only lock,design,bench,mutants -j 6
+	signoff run signoff/wte.toml --only lock,design,bench,mutants,coverage -j 6
 
 ci-floorplan: $(BUILD)/3_2_scan.odb
 	FLOORPLAN_ODB=$(BUILD)/2_1_floorplan.odb PLACED_ODB=$< $(OPENROAD) tests/check_floorplan.tcl

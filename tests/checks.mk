@@ -1,9 +1,36 @@
 BUILD ?= build/wte
+SIGNOFF_JOBS ?= 4
 
-.PHONY: four-state scan-shift
+.PHONY: four-state scan-shift utilization m7-tracks signoff
 
 four-state:
 	tests/four_state/run.sh
 
-scan-shift: $(BUILD)/3_3_place.odb
+SCAN_SHIFT_ODB ?= $(BUILD)/3_3_place.odb
+scan-shift: $(SCAN_SHIFT_ODB)
 	PLACED_ODB=$< tests/scan_shift/run.sh
+
+utilization: $(BUILD)/1_synth.odb $(BUILD)/final.odb
+	SYNTH_ODB=$(BUILD)/1_synth.odb FINAL_ODB=$(BUILD)/final.odb $(OPENROAD) tests/check_utilization.tcl
+
+m7-tracks: $(BUILD)/final.odb
+	ROUTED_ODB=$< $(OPENROAD) tests/check_m7_tracks.tcl
+
+# sign-off
+# Every check runs even after one has failed, and the target fails at the end
+# if any did. Only the line of the sub-makes carries $(MAKE), so that a dry run
+# (make -n) does not start the sign-off run itself.
+VT_MIX_STAGES = 1_synth 3_1_global_place 3_2_scan 3_3_place 4_cts 5_2_route final
+SIGNOFF_CHECKS = four-state "scan-shift SCAN_SHIFT_ODB=$(BUILD)/final.odb" utilization m7-tracks \
+  $(foreach stage,$(VT_MIX_STAGES),"vt-mix VT_MIX_ODB=$(BUILD)/$(stage).odb")
+SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
+
+signoff: finish
+	@rm -f $(SIGNOFF_FAILED)
+	@for check in $(SIGNOFF_CHECKS); do \
+	  echo "=== make $$check"; \
+	  $(MAKE) --no-print-directory $$check || echo "make $$check" >> $(SIGNOFF_FAILED); \
+	done
+	signoff run signoff/wte.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "make signoff passed"
