@@ -4,8 +4,12 @@
 export CLOCK_LAYERS := M4-M7
 export CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 export HOLD_MARGIN := 10
-export ROUTING_ADJUSTMENT := 0.25
-export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Global routing takes half the M2 tracks and 40% of M3 off its estimate, so
+# that fewer wires stay on the layers where the cells' pins are reached.
+export ROUTING_ADJUSTMENT := M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Each gap takes fillers of its neighbours' threshold voltage, whose implant
+# layer differs.
+export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 VIEW_CORNERS := slow typical fast
 
 # KLayout reads the DEF with these LEFs, and the cells' layout from the GDS.
@@ -53,15 +57,21 @@ $(BUILD)/final.odb: $(STAMPS)/finish.sha256 | $(BUILD)/5_2_route.odb
 $(BUILD)/final.png $(VIEWS)/wte.lef: $(BUILD)/final.odb
 
 # The LEF paths of the layer map's technology file count from the DEF's
-# folder, and a DEF read against wrong paths loses its vias with warnings only.
+# folder. A DEF read against wrong paths loses its vias with warnings only, so
+# the stream is checked against the DEF's vias and cell placements.
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(KLAYOUT_LEFS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
-	$(call run,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=wte -rd in_def=$(BUILD)/final.def \
+# The DEF is named by its real path, from which the LEF paths were counted,
+# because build/ is a symbolic link.
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt flow/check_gds.py
+	$(call run,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=wte -rd in_def=$(realpath $(BUILD))/final.def \
 	  -rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,6_gds)
+	$(call run,klayout -zz -rd tech_lef=$(firstword $(KLAYOUT_LEFS)) -rd in_def=$(BUILD)/final.def -rd in_gds=$@ \
+	  -rd allow_empty='fakeram.*' -r flow/check_gds.py,6_gds_check)
+	@tail -12 $(LOGS)/6_gds_check.log
 
 # hand-off views
 $(STAMPS)/views.sha256: $(STAMPS)/finish.sha256 FORCE

@@ -21,9 +21,11 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $physical $build/final.v
 
-# picture without the supply mesh
-save_image -width 800 -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
-  -display_option {Layers/V8 false} -display_option {Layers/V9 false} $build/final.png
+# picture of the signal routing
+# The supply nets and the routing obstructions on the reserved M7 tracks
+# would cover everything else.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Blockages/Routing false} $build/final.png
 
 # abstract
 # write_abstract_lef merges the bloated M7 wires into one obstruction over

@@ -8,9 +8,10 @@ set block [ord::get_db_block]
 
 # clock trunk rule
 # The tree was built without rules because repair_timing stops on them
-# (ODB-0445). Every clock net that reaches no register gets double width and
-# spacing here instead.
-create_ndr -name clock_trunk -spacing *2 -width *2
+# (ODB-0445). Every clock net that reaches no register gets double spacing
+# here instead. Its width stays at the minimum, because twice the minimum is
+# an illegal width on M4 and M5 in the kit's deck.
+create_ndr -name clock_trunk -spacing *2 -width *1
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
 foreach net [$block getNets] {
@@ -32,13 +33,32 @@ foreach net [$block getNets] {
     incr trunks
   }
 }
-puts "$trunks clock trunk nets on double width and spacing"
+puts "$trunks clock trunk nets on double spacing"
 
 # global route
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file mkdir $build/reports
 pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+# slew, load and timing repair with global route parasitics
+# As after the tree, setup is repaired with scan_en held low and hold with it
+# free, with the hold cells freed for the hold step only.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -scenes slow
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells */HB*]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt -verbose
+check_placement -verbose
 write_db $build/5_1_grt.odb
 
 # timing at global route

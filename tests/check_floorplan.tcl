@@ -179,13 +179,21 @@ check "core_clk pin" {[$clock_box yMax] == [$die yMax] && abs($clock_x - $middle
 
 # routing layers
 set high_signal 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [odb::dbWire_getShapes $wire] {
-    regexp {M(\d)} [[$shape getTechLayer] getName] -> level
-    if {$level > $signal_top} { incr high_signal }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      regexp {M(\d)} [[$shape getTechLayer] getName] -> level
+      if {$level > $signal_top} { incr high_signal }
+    }
   }
 }
 check "signal wires" {$high_signal == 0} "$high_signal signal wire shapes above M$signal_top"
