@@ -379,10 +379,11 @@ Floorplan
 ---------
 
 The outline is a rectangle three wide by two high, sized at RTL freeze for a
-utilization of 54%. In run place-2 the synthesized standard cells take
-13,988 um2 (LEF area) and the eight macros 7,022 um2, so the core is
-38,908 um2, or 241.38 by 161.19 um. The die adds a margin of 2.16 um on each
-side, on the grid where rows meet the M2 tracks.
+utilization of 54%. The frozen netlist of run route-1 has 13,991 um2 of
+standard cells (LEF area) and 7,022 um2 of macros, so the core is
+38,917 um2, or 241.43 by 161.19 um. The die adds a margin of 2.16 um on each
+side, on the grid where rows meet the M2 tracks, and is 245.75 by 165.51 um
+(40,675 um2).
 
 .. list-table::
    :header-rows: 1
