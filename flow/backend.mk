@@ -4,6 +4,9 @@
 export CLOCK_LAYERS := M4-M7
 export CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 export HOLD_MARGIN := 10
+# The router's stock limit of passes, which a bounded run lowers on make's
+# command line.
+export DETAIL_ROUTE_ITERATIONS ?= 64
 # Global routing takes half the M2 tracks and 40% of M3 off its estimate, so
 # that fewer wires stay on the layers where the cells' pins are reached.
 export ROUTING_ADJUSTMENT := M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -23,6 +26,7 @@ VIEWS = $(BUILD)/views
 .PHONY: cts global-route route finish views
 
 cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 finish: $(BUILD)/final.gds $(BUILD)/final.png
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wte_$(corner).lib) $(VIEWS)/wte.lef \
@@ -36,16 +40,19 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256 | $(BUILD)/3_3_place.odb
 	$(call run,$(OPENROAD) flow/cts.tcl,4_cts)
 
 # routing
-# global-route stops after global routing and its timing, to judge a change
-# without the detailed router.
-global-route: $(BUILD)/4_cts.odb
-	$(call run,GLOBAL_ROUTE_ONLY=1 $(OPENROAD) flow/route.tcl,5_1_grt)
+# Global routing with its repairs is a stage of its own, so that a change to
+# the detailed router's settings starts from its database.
+$(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 FORCE
+	$(call stamp,flow/global_route.tcl $(TIMING_INPUTS),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(NUM_CORES),$<)
 
-$(STAMPS)/route.sha256: $(STAMPS)/cts.sha256 FORCE
-	$(call stamp,flow/route.tcl $(TIMING_INPUTS),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(NUM_CORES),$<)
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha256 | $(BUILD)/4_cts.odb
+	$(call run,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
-$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256 | $(BUILD)/4_cts.odb
-	$(call run,$(OPENROAD) flow/route.tcl,5_route)
+$(STAMPS)/route.sha256: $(STAMPS)/global_route.sha256 FORCE
+	$(call stamp,flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DETAIL_ROUTE_ITERATIONS) $(NUM_CORES),$<)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256 | $(BUILD)/5_1_grt.odb
+	$(call run,$(OPENROAD) flow/detail_route.tcl,5_2_route)
 
 # fill, netlist and layout
 $(STAMPS)/finish.sha256: $(STAMPS)/route.sha256 FORCE

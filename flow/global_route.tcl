@@ -86,13 +86,3 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $build/reports/5_1_grt_hold.rpt
-if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
-  exit
-}
-
-# detailed route
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-# The kit's LEFs carry no antenna rules, so the check finds nothing and no
-# diode is inserted.
-check_antennas -report_file $build/reports/5_2_antennas.rpt
-write_db $build/5_2_route.odb
