@@ -109,8 +109,13 @@ Planned, not yet run
 
 * Timing with the reserved M7 tracks filled. The top level routes switching
   pixel buses on every third M7 track, and the block's own extraction sees
-  those tracks empty. Setup and hold are to be timed, before and after the
-  leakage ECO, on a copy of the routed layout with a wire on every reserved
-  track, with the coupling to them counted as switching aggressors.
+  those tracks empty. ``tests/m7_aggressors.tcl`` (``make m7-aggressors``)
+  adds a wire on every reserved track of a copy of the routed layout,
+  extracts it, and times setup at SS with the coupling to those wires
+  counted twice and hold at SS and FF with it counted as zero, against the
+  layout without them. OpenSTA does no crosstalk analysis, so the coupling
+  is grounded and scaled, which bounds its effect on delay. The script was
+  seen to fail on bad inputs of a small routed test design only, and has not
+  run on this block, which has no routed database yet.
 * The throughput and port budget at ``LAYERS = 3`` (design review R10). The
   testbench may not override the parameter, so this needs a run of its own.

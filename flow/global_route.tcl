@@ -59,6 +59,8 @@ set_dont_use [get_lib_cells */HB*]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt -verbose
 check_placement -verbose
+global_connect
+check_supplies
 write_db $build/5_1_grt.odb
 
 # timing at global route

@@ -96,6 +96,17 @@ that changed the design.
      - 103,303
      - 20,924
 
+   * - route-1
+     - f52af85
+     - global route
+     - -23.5
+     - -94.2
+     - 0.0
+     - 0
+     - 31,551 after the first pass of an earlier start
+     - 103,023
+     - 20,871
+
 Records
 -------
 
@@ -103,3 +114,4 @@ Records
 * :doc:`place-1` (first placement at 941 ps, and the RTL fixes that followed)
 * :doc:`cts-1` (first clock tree: depth, skew and the causes of its misses)
 * :doc:`cts-2` (second clock tree: the nested layer gates and their delay strings)
+* :doc:`route-1` (RTL freeze, global routing, and the detailed router's first pass)

@@ -1,7 +1,7 @@
 BUILD ?= build/wte
 SIGNOFF_JOBS ?= 4
 
-.PHONY: four-state scan-shift utilization m7-tracks signoff
+.PHONY: four-state scan-shift utilization m7-tracks m7-aggressors signoff
 
 four-state:
 	tests/four_state/run.sh
@@ -16,12 +16,16 @@ utilization: $(BUILD)/1_synth.odb $(BUILD)/final.odb
 m7-tracks: $(BUILD)/final.odb
 	ROUTED_ODB=$< $(OPENROAD) tests/check_m7_tracks.tcl
 
+M7_AGGRESSORS_ODB ?= $(BUILD)/final.odb
+m7-aggressors: $(M7_AGGRESSORS_ODB)
+	ROUTED_ODB=$< AGGRESSOR_DIR=$(BUILD)/m7_aggressors $(OPENROAD) tests/m7_aggressors.tcl
+
 # sign-off
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. Only the line of the sub-makes carries $(MAKE), so that a dry run
 # (make -n) does not start the sign-off run itself.
 VT_MIX_STAGES = 1_synth 3_1_global_place 3_2_scan 3_3_place 4_cts 5_2_route final
-SIGNOFF_CHECKS = four-state "scan-shift SCAN_SHIFT_ODB=$(BUILD)/final.odb" utilization m7-tracks \
+SIGNOFF_CHECKS = four-state "scan-shift SCAN_SHIFT_ODB=$(BUILD)/final.odb" utilization m7-tracks m7-aggressors \
   $(foreach stage,$(VT_MIX_STAGES),"vt-mix VT_MIX_ODB=$(BUILD)/$(stage).odb")
 SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 
