@@ -99,12 +99,32 @@ on M2 to M4 (M7 carries 959 um):
 The second pass had not reached 20% of the die after eleven minutes, so the
 run was stopped and the detailed route was made a stage of its own with a
 bound on its passes. Started again from the global route database with one
-pass (``make route DETAIL_ROUTE_ITERATIONS=1``), the router stayed at 20% of
-the die for more than an hour, where the first start had passed 30% after
-four and a half minutes, and was stopped without a database. The cause was
-not found. The one difference seen in the logs is that the first start
-reused the pin access computed before the global route repairs (572 unique
-instances), while the second computed it anew (596).
+pass (``make route DETAIL_ROUTE_ITERATIONS=1``), it was killed by the
+kernel's out-of-memory handler twelve minutes in, because an unbounded
+detailed route of the same database and a gate-level sign-off build ran
+beside it (each route needs 33 to 37 GB of the machine's 47 GB). That
+unbounded route gave the best view of convergence so far before it was
+stopped after 81 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - share of the die done
+     - violations
+     - time (min)
+   * - first
+     - 100%
+     - 31,170
+     - 41
+   * - second
+     - 30%
+     - 23,212
+     - 16
+   * - second
+     - 60%
+     - 17,162
+     - 34
 
 What follows from this run: the detailed route must converge before the
 fill, the GDS and the full sign-off run can be made. The first pass leaves

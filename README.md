@@ -15,8 +15,8 @@ ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 The layout is not signed off. The RTL is frozen at commit f52af85. Run
 route-1 took that commit through synthesis, placement with scan, the clock
 tree and global routing, with no overflow and hold met. Its detailed route
-was stopped without a routed database (runs/route-1.rst), so the fill, the
-GDS and the full sign-off run in both modes are still to come. A sign-off run
+has not converged, and no run has written a routed database yet
+(runs/route-1.rst), so the fill, the GDS and the full sign-off run in both modes are still to come. A sign-off run
 on the global route database, standing in for the final one, passed 14
 checks, the logic and gate-level checks among them, and failed the 15 that
 need wires or a GDS. Each of those stands in `signoff/pending` with its
@@ -71,7 +71,8 @@ routing. The stages for detailed routing, fill and GDS exist (`make route`,
 design yet.
 
 Open: a detailed route without violations (the router's first pass leaves
-31,551, and its second did not progress in time), the fill, the GDS and the
+about 31,000, and its second pass had brought them to 17,162 at 60% of the
+die when it was stopped), the fill, the GDS and the
 full sign-off run in both modes, then the misses of `signoff/pending`,
 timing closure at every corner and mode, the leakage-recovery ECO, the
 hand-off views, timing with the reserved M7 tracks filled, and the run at
