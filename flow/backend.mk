@@ -7,6 +7,10 @@ export HOLD_MARGIN := 10
 # The router's stock limit of passes, which a bounded run lowers on make's
 # command line.
 export DETAIL_ROUTE_ITERATIONS ?= 64
+# The detailed router alone takes 12 threads: nothing runs beside it, since
+# it needs 33 to 37 GB of the machine's 47 GB. Its result is pinned to this
+# count.
+ROUTE_CORES := 12
 # Global routing takes half the M2 tracks and 40% of M3 off its estimate, so
 # that fewer wires stay on the layers where the cells' pins are reached.
 export ROUTING_ADJUSTMENT := M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -49,10 +53,10 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha256 | $(BUILD)/4_cts.odb
 	$(call run,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
 $(STAMPS)/route.sha256: $(STAMPS)/global_route.sha256 FORCE
-	$(call stamp,flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DETAIL_ROUTE_ITERATIONS) $(NUM_CORES),$<)
+	$(call stamp,flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_CORES),$<)
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256 | $(BUILD)/5_1_grt.odb
-	$(call run,$(OPENROAD) flow/detail_route.tcl,5_2_route)
+	$(call run,openroad -no_init -threads $(ROUTE_CORES) -exit flow/detail_route.tcl,5_2_route)
 
 # fill, netlist and layout
 $(STAMPS)/finish.sha256: $(STAMPS)/route.sha256 FORCE
