@@ -27,7 +27,7 @@ LOGS = $(BUILD)/logs
 # synthesis settings, also for the rtl list
 include flow/config.mk
 
-.PHONY: synth floorplan pdn global-place scan place ci-bench ci-flow ci-floorplan ci-early vt-mix picture clean FORCE
+.PHONY: synth floorplan pdn global-place scan place ci-bench ci-flow ci-floorplan ci-early vt-mix picture placed-picture clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -116,10 +116,15 @@ ci-early: $(BUILD)/3_2_scan.odb
 	signoff run signoff/wte.toml --early $<
 
 # picture of a stage's layout, committed as doc/layout.png
+# The picture in doc/ is the routed one that the finish stage draws. A
+# picture of the macros and blockages of an earlier stage goes to the build
+# folder only.
+picture: $(BUILD)/final.png
+	cp $< doc/layout.png
+
 PICTURE_ODB ?= $(BUILD)/3_3_place.odb
-picture: $(PICTURE_ODB)
+placed-picture: $(PICTURE_ODB)
 	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
-	cp $(BUILD)/layout.png doc/layout.png
 
 VT_MIX_ODB ?= $(BUILD)/3_2_scan.odb
 vt-mix: $(VT_MIX_ODB)

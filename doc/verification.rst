@@ -104,18 +104,23 @@ gave 100% of lines (894 of 894) and 99.7% of branches (375 of 376). The
 branch not taken is the saturation of the overrun counter in the register
 file, which needs 65,535 overruns.
 
+Timing with the reserved M7 tracks filled
+-----------------------------------------
+
+The top level routes switching
+pixel buses on every third M7 track, and the block's own extraction sees
+those tracks empty. ``tests/m7_aggressors.tcl`` (``make m7-aggressors``)
+adds a wire on every reserved track of a copy of the routed layout,
+extracts it, and times setup at SS with the coupling to those wires
+counted twice and hold at SS and FF with it counted as zero, against the
+layout without them. OpenSTA does no crosstalk analysis, so the coupling
+is grounded and scaled, which bounds its effect on delay. On the routed
+design of run route-2 it fails: setup at SS goes from -9.8 to -15.8 ps and
+hold at FF from -1.8 to -3.8 ps, with 2,585 nets coupled to the
+aggressors (525.9 fF in all).
+
 Planned, not yet run
 --------------------
 
-* Timing with the reserved M7 tracks filled. The top level routes switching
-  pixel buses on every third M7 track, and the block's own extraction sees
-  those tracks empty. ``tests/m7_aggressors.tcl`` (``make m7-aggressors``)
-  adds a wire on every reserved track of a copy of the routed layout,
-  extracts it, and times setup at SS with the coupling to those wires
-  counted twice and hold at SS and FF with it counted as zero, against the
-  layout without them. OpenSTA does no crosstalk analysis, so the coupling
-  is grounded and scaled, which bounds its effect on delay. The script was
-  seen to fail on bad inputs of a small routed test design only, and has not
-  run on this block, which has no routed database yet.
 * The throughput and port budget at ``LAYERS = 3`` (design review R10). The
   testbench may not override the parameter, so this needs a run of its own.

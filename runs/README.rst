@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow that decided something. Timing is at the slow
 corner (SS, 0.63 V, 100 C) in functional mode against 941 ps, with the
 parasitics of the stage: placement estimates before the clock tree, global
-route estimates after it, extracted parasitics at sign-off. Area is
+route estimates after it, extracted parasitics at sign-off (route-2). Area is
 synthesis's Liberty area of the netlist, the eight macros (7,022 um2)
 included. The records below the table give cause and effect for the runs
 that changed the design.
@@ -107,6 +107,17 @@ that changed the design.
      - 103,023
      - 20,871
 
+   * - route-2
+     - 8b8cd05 (netlist of f52af85)
+     - sign-off, both modes
+     - -9.7
+     - -10.1
+     - -0.5 (FF); -195.7 in shift
+     - 0
+     - 0
+     - 103,015
+     - 20,871
+
 Records
 -------
 
@@ -115,3 +126,4 @@ Records
 * :doc:`cts-1` (first clock tree: depth, skew and the causes of its misses)
 * :doc:`cts-2` (second clock tree: the nested layer gates and their delay strings)
 * :doc:`route-1` (RTL freeze, global routing, and the detailed router's first pass)
+* :doc:`route-2` (detailed route to no violation, fill, GDS, and the first full sign-off run)

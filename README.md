@@ -10,35 +10,38 @@ are programmed as two keyframes over a register port on its own clock, and the
 engine interpolates between them at every frame sync. The block is a flat
 ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 
-![placed layout of run place-2](doc/layout.png)
+![routed layout of run route-2](doc/layout.png)
 
 The layout is not signed off. The RTL is frozen at commit f52af85. Run
-route-1 took that commit through synthesis, placement with scan, the clock
-tree and global routing, with no overflow and hold met. Its detailed route
-has not converged, and no run has written a routed database yet
-(runs/route-1.rst), so the fill, the GDS and the full sign-off run in both modes are still to come. A sign-off run
-on the global route database, standing in for the final one, passed 14
-checks, the logic and gate-level checks among them, and failed the 15 that
-need wires or a GDS. Each of those stands in `signoff/pending` with its
-figure. The figures below are from
-route-1 unless the row names another run.
+route-2 took that commit through every stage to the GDS, with the flow of
+commit 8b8cd05: the detailed route ended with no violation, and the full
+`signoff run` in both modes, recorded in `runs/signoff.csv`, ended SIGNOFF
+OPEN (runs/route-2.rst). Every check passes except two, each with its row and
+figure in `signoff/pending`: slack (setup in func at SS by 9.7 ps at two
+endpoints, hold in func at FF by 0.5 ps at one, and hold in shift by up to
+195.7 ps on the register port's paths from reg_clk to core_clk) and clocks
+(clock pin slew at TT up to 81.8 ps against 60 ps at 82 pins). The figures
+below are from route-2 unless the row names another run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps, WNS >= 0 | WNS -23.5 ps, TNS -94.2 ps at global route | route-1 at f52af85 |
-| hold at SS and FF | >= 0 | met at both corners at global route | route-1 at f52af85 |
+| core clock at SS, 0.63 V, 100 C | 941 ps, WNS >= 0 | WNS -9.7 ps, TNS -10.1 ps (2 endpoints), extracted | route-2 at 8b8cd05 |
+| hold in func at SS and FF | >= 0 | met at SS (+8.2 ps); -0.5 ps at FF (1 endpoint) | route-2 at 8b8cd05 |
+| hold in shift at SS, TT and FF | >= 0 | -195.7 / -148.7 / -125.5 ps, 42 to 43 endpoints from reg_clk to core_clk | route-2 at 8b8cd05 |
+| clock pin slew at TT | <= 60 ps | 81.8 ps, 82 of 17,498 pins over | route-2 at 8b8cd05 |
 | throughput, four layers at 1:1, times LAYERS | >= 3,000 | 750 x 4 = 3,000 | bench at f52af85 |
 | throughput, one layer at 1:1 | >= 1,000 | 1,000 | bench at f52af85 |
 | latency, position counter to output register | <= 20 cycles | 17 (RTL assertion) | bench at f52af85 |
 | commit after frame sync | <= 1,000 cycles | 662 worst case | RTL assertion, bench |
-| size | about 50,000 cells; sign-off bar 150,000 | 103,023 synthesized | route-1 at f52af85 |
-| utilization at floorplan | 54% | 54.0% (core 241.43 x 161.19 um) | route-1 at f52af85 |
-| SLVT share at every stage | <= 32% | 14.6% after synthesis, 9.9% after the clock tree | route-1 at f52af85 |
+| size | about 50,000 cells; sign-off bar 150,000 | 103,015 synthesized (sign-off's count) | route-2 at 8b8cd05 |
+| utilization at floorplan | 54% | 54.0% (core 241.43 x 161.19 um); 61.3% final (own check) | route-2 at 8b8cd05 |
+| SLVT share at every stage | <= 32% | 14.6% after synthesis, 10.1% final | route-2 at 8b8cd05 |
 | coverage | lines and branches >= 90% | 100% of lines, 99.7% of branches | bench at f52af85 |
-| routing | no overflow, no DRC violation | no overflow at global route; detailed route not finished | route-1 at f52af85 |
-| static IR drop per rail | <= 2% | not run yet | |
+| routing | no overflow, no DRC violation | no overflow; detailed route 0 violations; sign-off routing passes, drc passes on the 85 of 425 windows it drew | route-2 at 8b8cd05 |
+| static IR drop per rail | <= 2% | 0.56% on VDD, 0.54% on VSS, fed over the grid's M9 pins | route-2 at 8b8cd05 |
+| timing with the reserved M7 tracks filled | WNS >= 0 | setup -15.8 ps at SS, hold -3.8 ps at FF (own check) | route-2 at 8b8cd05 |
 | RVT after the leakage ECO | >= 30% | not run yet | |
 
 ## RTL freeze
@@ -65,18 +68,22 @@ macros over the core, three wide by two high:
 Done: specification and interface specification (doc/), reference model,
 RTL at `LAYERS = 4`, frozen, the self-checking testbench with twelve runs,
 coverage, constraints for both modes, and the flow through synthesis,
-floorplan, power grid, placement, scan insertion, clock tree and global
-routing. The stages for detailed routing, fill and GDS exist (`make route`,
-`make finish`) and so does `make signoff`, but neither has finished on this
-design yet.
+floorplan, power grid, placement, scan insertion, clock tree, global and
+detailed routing, fill and GDS (`make finish`), and `make signoff`. The
+routed design of run route-2 has no routing or DRC violation and passes 26
+sign-off checks in both modes.
 
-Open: a detailed route without violations (the router's first pass leaves
-about 31,000, and its second pass had brought them to 17,162 at 60% of the
-die when it was stopped), the fill, the GDS and the
-full sign-off run in both modes, then the misses of `signoff/pending`,
-timing closure at every corner and mode, the leakage-recovery ECO, the
-hand-off views, timing with the reserved M7 tracks filled, and the run at
-`LAYERS = 3`.
+Open: the two checks of `signoff/pending` (slack and clock slew, above), the
+M7 aggressor check (`make m7-aggressors` fails: setup -15.8 ps at SS and
+hold -3.8 ps at FF with a wire on every reserved track), the leakage-recovery
+ECO, the hand-off views (`make views` has not run), and the run at
+`LAYERS = 3`. The IR check feeds each rail over all the grid's M9 pins,
+which is optimistic beside bumps at a pitch. The crossings check takes
+`scan_en` as 0, so scan paths between the clocks rest on the scan shift
+simulation and the shift mode's timing. Two mutants survive (the fetch
+input's spare destination compare, and the reset value of a read unit's
+`difference_first`). Synthesis gives 103,015 cells against the plan's
+estimate of about 50,000 (sign-off's bar is 150,000).
 
 The block is flat, so the check of flat timing across a hierarchy does not
 apply. The SDC sets no limit on clock-path slew, so there is no own check of
@@ -102,9 +109,9 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
 | `make four-state` | the four-state simulation of the RTL |
 | `make scan-shift` | the scan shift simulation through every chain |
 | `make utilization`, `make m7-tracks` | utilization of the final core, and no wire on a reserved M7 track |
-| `make m7-aggressors` | setup and hold with a wire on every reserved M7 track (not yet run on this design) |
+| `make m7-aggressors` | setup and hold with a wire on every reserved M7 track |
 | `make vt-mix` | the SLVT share of a stage's database |
-| `make picture` | the layout picture in doc/ |
+| `make picture` | copies the routed picture of the finish stage to doc/ |
 
 The test command that CI runs is `.ci/run`, which calls the four `ci-` targets
 in turn. Each flow stage is redone when the content of its inputs changes.
