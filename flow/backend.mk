@@ -27,11 +27,12 @@ KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 VIEWS = $(BUILD)/views
 
-.PHONY: cts global-route route finish views
+.PHONY: cts global-route route eco finish views
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/final.gds $(BUILD)/final.png
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wte_$(corner).lib) $(VIEWS)/wte.lef \
   $(VIEWS)/wte_func.sdc $(VIEWS)/wte_shift.sdc
@@ -57,6 +58,24 @@ $(STAMPS)/route.sha256: $(STAMPS)/global_route.sha256 FORCE
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256 | $(BUILD)/5_1_grt.odb
 	$(call run,openroad -no_init -threads $(ROUTE_CORES) -exit flow/detail_route.tcl,5_2_route)
+
+# ECO on the routed database
+# Two sessions, one a mode: hold in the scan shift mode and the slow clock
+# leaves, then setup and hold in the functional mode and the detailed route of
+# every changed net. Setup is repaired to a margin, since the nets that the
+# repairs make have no extracted parasitics. The stage is not yet on the way
+# to the finish stage: its detailed route of the routed database took 35 GB
+# at a fifth of its first pass (run eco-1) and was stopped.
+export ECO_SETUP_MARGIN := 10
+# worst clock pin slew at SS that a leaf may keep; sign-off's limit is 60 ps
+# at TT, and SS reads 4 to 9% more on the same pins
+export ECO_CLOCK_SLEW_PS := 55
+$(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
+	$(call stamp,flow/eco_common.tcl flow/eco_shift.tcl flow/eco_func.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(DETAIL_ROUTE_ITERATIONS) $(NUM_CORES) $(ROUTE_CORES),$<)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb
+	$(call run,$(OPENROAD) flow/eco_shift.tcl,5_3_eco_shift)
+	$(call run,openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco_func.tcl,5_3_eco_func)
 
 # fill, netlist and layout
 $(STAMPS)/finish.sha256: $(STAMPS)/route.sha256 FORCE

@@ -118,6 +118,17 @@ that changed the design.
      - 103,015
      - 20,871
 
+   * - eco-1
+     - this record's commit (netlist of f52af85)
+     - ECO repairs; detailed route stopped (memory)
+     -
+     -
+     -
+     - 1 (M2, incremental)
+     -
+     -
+     -
+
 Records
 -------
 
@@ -127,3 +138,4 @@ Records
 * :doc:`cts-2` (second clock tree: the nested layer gates and their delay strings)
 * :doc:`route-1` (RTL freeze, global routing, and the detailed router's first pass)
 * :doc:`route-2` (detailed route to no violation, fill, GDS, and the first full sign-off run)
+* :doc:`eco-1` (repairs on the routed database in both modes; its detailed route did not fit in memory)

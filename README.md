@@ -73,6 +73,12 @@ detailed routing, fill and GDS (`make finish`), and `make signoff`. The
 routed design of run route-2 has no routing or DRC violation and passes 26
 sign-off checks in both modes.
 
+A first ECO on the routed database (`make eco`, run eco-1, runs/eco-1.rst)
+repaired hold in the shift mode, the slow clock leaves and the functional
+margins in its own timing, but its detailed route over the routed database
+needed 35 GB at a fifth of its first pass and was stopped; the stage is not
+yet on the way to the finish stage, and no ECO database exists.
+
 Open: the two checks of `signoff/pending` (slack and clock slew, above), the
 M7 aggressor check (`make m7-aggressors` fails: setup -15.8 ps at SS and
 hold -3.8 ps at FF with a wire on every reserved track), the leakage-recovery
@@ -105,6 +111,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
 | `make ci-early` | `signoff run --early` on the placed database |
 | `make ci-floorplan` | the floorplan and scan target check |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, fill and GDS |
+| `make eco` | ECO on the routed database in both modes (its detailed route does not yet fit the machine) |
 | `make signoff` | every stage through the GDS, the project's own checks, then the full `signoff run` |
 | `make four-state` | the four-state simulation of the RTL |
 | `make scan-shift` | the scan shift simulation through every chain |
