@@ -157,7 +157,10 @@ Second review
        M7 wire of the block.
      - Setup and hold are also to be timed on a copy of the layout with
        wires on every reserved M7 track, before and after the leakage ECO.
-     - not built yet: planned for the routed database
+     - ``make m7-aggressors`` (tests/m7_aggressors.tcl), run on the routed
+       database of run route-2: it fails, with setup -15.8 ps at SS and hold
+       -3.8 ps at FF against -9.8 and -1.8 ps without the wires; not yet
+       run after a leakage ECO, which has not been made
    * - S5
      - medium
      - Limiting the step to 4 shows only part of the crop when a window is
