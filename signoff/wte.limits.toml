@@ -82,3 +82,9 @@ min = 3000
 [[goal]]
 figure = "bench_one_layer_pixels_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: cells and macros of the frozen netlist at 54%
+# utilization of the core, three wide by two high, with the die margin
+[[goal]]
+figure = "die_area_um2"
+max = 40675
