@@ -3,14 +3,30 @@
 # not removed its overflow after an hour.
 export CLOCK_LAYERS := M4-M7
 export CLOCK_BUFFER := BUFx12_ASAP7_75t_L
-export HOLD_MARGIN := 10
+# repair margins at the clock tree and global route stages, derived in the
+# specification (Timing closure margins)
+export SETUP_MARGIN := 20
+export HOLD_MARGIN := 15
+# Leaves are clustered by count and diameter (um). A leaf after the tree
+# whose buffer stands further from its registers' centre (um), or whose pins'
+# slew at SS exceeds the limit (ps), is moved or split.
+export CTS_CLUSTER_SIZE := 16
+export CTS_CLUSTER_DIAMETER := 20
+export CTS_LEAF_DISTANCE := 10
+export CTS_LEAF_SLEW_PS := 45
+# stages that delay reg_clk to core_clk's insertion
+export CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 # The router's stock limit of passes, which a bounded run lowers on make's
 # command line.
 export DETAIL_ROUTE_ITERATIONS ?= 64
-# The detailed router alone takes 12 threads: nothing runs beside it, since
-# it needs 33 to 37 GB of the machine's 47 GB. Its result is pinned to this
-# count.
+# The detailed router takes 12 threads, to which its result is pinned. Its
+# memory follows the number of route workers alive at once, which the
+# router sets from the die area, not from the thread count. glibc's
+# allocator keeps what each batch of workers frees, which took the peak to
+# 38 GB; jemalloc returns it (run record drt-memory).
 ROUTE_CORES := 12
+ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER = LD_PRELOAD=$(ROUTE_MALLOC) openroad -no_init -threads $(ROUTE_CORES) -exit
 # Global routing takes half the M2 tracks and 40% of M3 off its estimate, so
 # that fewer wires stay on the layers where the cells' pins are reached.
 export ROUTING_ADJUSTMENT := M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -39,49 +55,57 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wte_$(corner).lib) $(VIEWS)/wte
 
 # clock tree
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
-	$(call stamp,flow/cts.tcl $(TIMING_INPUTS),$(CLOCK_LAYERS) $(CLOCK_BUFFER) $(HOLD_MARGIN) $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(NUM_CORES),$<)
+	$(call stamp,flow/cts.tcl flow/cts_shift.tcl flow/clock_leaves.tcl flow/shift_hold.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(CLOCK_LAYERS) $(CLOCK_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_LEAF_DISTANCE) $(CTS_LEAF_SLEW_PS) $(CLOCK_DELAY_BUFFER) $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(NUM_CORES),$<)
 
+# The tree and the functional repairs, then hold in the shift mode.
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256 | $(BUILD)/3_3_place.odb
 	$(call run,$(OPENROAD) flow/cts.tcl,4_cts)
+	$(call run,$(OPENROAD) flow/cts_shift.tcl,4_cts_shift)
 
 # routing
 # Global routing with its repairs is a stage of its own, so that a change to
 # the detailed router's settings starts from its database.
 $(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 FORCE
-	$(call stamp,flow/global_route.tcl $(TIMING_INPUTS),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(NUM_CORES),$<)
+	$(call stamp,flow/global_route_shift.tcl flow/global_route.tcl flow/shift_hold.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(NUM_CORES),$<)
 
+# Hold in the shift mode, then the functional repairs, each session routing
+# globally.
 $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha256 | $(BUILD)/4_cts.odb
+	$(call run,$(OPENROAD) flow/global_route_shift.tcl,5_1_grt_shift)
 	$(call run,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
 $(STAMPS)/route.sha256: $(STAMPS)/global_route.sha256 FORCE
-	$(call stamp,flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_CORES),$<)
+	$(call stamp,flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
-$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256 | $(BUILD)/5_1_grt.odb
-	$(call run,openroad -no_init -threads $(ROUTE_CORES) -exit flow/detail_route.tcl,5_2_route)
+$(ROUTE_MALLOC):
+	$(error $@ is missing: install Debian's libjemalloc2)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256 | $(BUILD)/5_1_grt.odb $(ROUTE_MALLOC)
+	$(call run,$(ROUTER) flow/detail_route.tcl,5_2_route)
 
 # ECO on the routed database
 # Two sessions, one a mode: hold in the scan shift mode and the slow clock
 # leaves, then setup and hold in the functional mode and the detailed route of
-# every changed net. Setup is repaired to a margin, since the nets that the
-# repairs make have no extracted parasitics. The stage is not yet on the way
-# to the finish stage: its detailed route of the routed database took 35 GB
-# at a fifth of its first pass (run eco-1) and was stopped.
+# the nets whose wires were destroyed. Setup is repaired to a margin, since
+# the nets that the repairs make have no extracted parasitics.
 export ECO_SETUP_MARGIN := 10
+export ECO_HOLD_MARGIN := 5
 # worst clock pin slew at SS that a leaf may keep; sign-off's limit is 60 ps
 # at TT, and SS reads 4 to 9% more on the same pins
 export ECO_CLOCK_SLEW_PS := 55
 $(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
-	$(call stamp,flow/eco_common.tcl flow/eco_shift.tcl flow/eco_func.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(DETAIL_ROUTE_ITERATIONS) $(NUM_CORES) $(ROUTE_CORES),$<)
+	$(call stamp,flow/eco_parasitics.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(DETAIL_ROUTE_ITERATIONS) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
-$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(ROUTE_MALLOC)
+	$(call run,$(OPENROAD) flow/eco_parasitics.tcl,5_3_eco_parasitics)
 	$(call run,$(OPENROAD) flow/eco_shift.tcl,5_3_eco_shift)
-	$(call run,openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco_func.tcl,5_3_eco_func)
+	$(call run,$(ROUTER) flow/eco_func.tcl,5_3_eco_func)
 
 # fill, netlist and layout
-$(STAMPS)/finish.sha256: $(STAMPS)/route.sha256 FORCE
+$(STAMPS)/finish.sha256: $(STAMPS)/eco.sha256 FORCE
 	$(call stamp,flow/finish.tcl $(KLAYOUT_LEFS) $(CELL_GDS),$(FILL_CELLS),$<)
 
-$(BUILD)/final.odb: $(STAMPS)/finish.sha256 | $(BUILD)/5_2_route.odb
+$(BUILD)/final.odb: $(STAMPS)/finish.sha256 | $(BUILD)/5_3_eco.odb
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl,6_finish)
 
 $(BUILD)/final.png $(VIEWS)/wte.lef: $(BUILD)/final.odb

@@ -102,6 +102,8 @@ Tools: the installed `signoff` command, which is the project's sign-off (only
 SIGNOFF PASS is signed off; the repository configures it in `signoff/` and
 never wraps or copies it), OpenROAD-flow-scripts with the ASAP7 platform,
 OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
+The detailed router runs with jemalloc (Debian's `libjemalloc2`), which
+keeps its memory within the machine (runs/drt-memory.rst).
 
 | command | what it does |
 |---|---|
@@ -111,7 +113,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
 | `make ci-early` | `signoff run --early` on the placed database |
 | `make ci-floorplan` | the floorplan and scan target check |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, fill and GDS |
-| `make eco` | ECO on the routed database in both modes (its detailed route does not yet fit the machine) |
+| `make eco` | ECO on the routed database in both modes, timed with the reserved M7 tracks filled, and the detailed route of the nets it changed |
 | `make signoff` | every stage through the GDS, the project's own checks, then the full `signoff run` |
 | `make four-state` | the four-state simulation of the RTL |
 | `make scan-shift` | the scan shift simulation through every chain |
