@@ -432,6 +432,64 @@ and hold are therefore also signed off, before and after the leakage-recovery
 ECO, on a copy of the routed layout with a wire on every reserved track, with
 the coupling to those wires counted as switching aggressors.
 
+Timing closure margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before routing, setup is repaired to 20 ps of slack at SS and hold to 15 ps
+at FF, with placement estimates after the clock tree and global route
+estimates after global routing. On the routed database the ECO times every
+path with the reserved tracks filled, and repairs setup to 10 ps and hold to
+5 ps. The margins come from the routed design of run route-2, whose endpoints
+within 60 ps of failing were timed in three views of the same netlist: the
+global route estimate, the sign-off extraction, and the copy with a wire on
+every reserved track. ``d1`` is the slack lost from the first view to the
+second, ``d2`` from the second to the third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - difference (ps)
+     - endpoints
+     - mean
+     - p90
+     - p99
+     - max
+   * - setup ``d1``
+     - 717
+     - -26.9
+     - -17.4
+     - 5.5
+     - 62.3
+   * - setup ``d2``
+     - 717
+     - 5.2
+     - 8.6
+     - 36.7
+     - 65.1
+   * - hold ``d1``
+     - 32,171
+     - 2.8
+     - 7.7
+     - 17.7
+     - 33.1
+   * - hold ``d2``
+     - 32,171
+     - 0.9
+     - 2.7
+     - 5.0
+     - 9.8
+
+The global route estimate reads setup worse than the extraction on most
+endpoints, so the 20 ps before routing covers ``d1`` up to its 99th
+percentile with room for the clock tree's change in routing. The 15 ps of
+hold covers ``d1`` to about its 98th percentile. The filled tracks (``d2``)
+are not covered by a margin, since their coupling falls on few nets and a
+margin of 65 ps on every path could not be repaired. The ECO sees them
+directly instead, and its own margins cover the difference between its
+extraction and sign-off's (2.9 ps at most) and the estimated wires of the
+nets that it changes. Without the filled tracks in the ECO, setup on route-2
+failed by 15.8 ps at SS and hold by 3.8 ps at FF on the reserved-track copy.
+
 Power grid
 ----------
 
@@ -490,6 +548,20 @@ ahead of the registers that capture their read data. The clock gates are
 explicit wrappers, one for each register group with a common enable, with
 their test enable on ``scan_en``. ``reg_clk`` has a small tree at the north
 edge for the register port.
+
+Leaves are clustered by count (16 registers) and diameter (20 um), and the
+tree's buffers keep off the SRAMs. A leaf buffer that still stands more than
+10 um from the centre of its registers is moved there, and split in two if
+its registers spread over more than 20 um. The clock pin slew limit of the
+specification (60 ps at TT) thereby holds with the leaves' short wires.
+
+In the shift mode both clocks come from the tester's one source, and the
+register port's held values (``reg_clk``) feed ``core_clk`` registers. The
+``reg_clk`` tree alone would reach its registers about 260 ps before
+``core_clk`` reaches its own, so ``BUFx4`` delay stages at the root of
+``reg_clk`` bring the mean arrivals of the two clocks' registers within one
+stage of each other. The lockup latches at the ends of the ``reg_clk`` chain
+segment then also see balanced clocks.
 
 Scan and threshold voltage
 --------------------------

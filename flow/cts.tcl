@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_leaves.tcl
 set build $::env(BUILD)
 read_db $build/3_3_place.odb
 load_timing {slow fast} constraints/wte_func.sdc
@@ -21,9 +22,16 @@ puts "[llength $sram_clocks] SRAM clock pins detached"
 
 # clock tree
 set clock_buffer $::env(CLOCK_BUFFER)
+# Leaves are clustered by count and diameter rather than by the buffer's
+# load limit, which let one leaf span 50 um, and buffers keep off the SRAMs,
+# whose legalization moved leaves across a macro from their registers.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -obstruction_aware \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+mend_clock_leaves cts $::env(CTS_LEAF_SLEW_PS) $::env(CTS_CLUSTER_DIAMETER) $::env(CTS_LEAF_DISTANCE)
 estimate_parasitics -placement
 
 # Setup is reported with scan_en held low as in the functional mode, and
@@ -182,6 +190,51 @@ foreach hookup $hookups {
   puts [format "%s fed from %s, %d registers at %.1f ps mean arrival" [[$pin getInst] getName] \
     [$feed getName] $count $target]
 }
+
+# reg_clk insertion delay
+# In the shift mode both clocks come from one source, and the register
+# port's held values (reg_clk) feed core_clk registers. reg_clk's tree is
+# small and reaches its registers about 220 ps before core_clk's, so stages
+# of delay go in at its root until the mean arrivals of the two clocks'
+# registers meet.
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set root [[$block findBTerm reg_clk] getNet]
+set delay_buffer [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set root_loads [$root getITerms]
+lassign [[[lindex $root_loads 0] getInst] getLocation] root_x root_y
+estimate_parasitics -placement
+set gap [expr {[mean_arrival core_clk] - [mean_arrival reg_clk]}]
+puts [format "reg_clk arrives %.1f ps before core_clk" $gap]
+set stages 0
+set step 0.0
+while {$gap > $step / 2 && $stages < 40} {
+  set stage [odb::dbInst_create $block $delay_buffer reg_clk_delay_$stages]
+  set stage_net [odb::dbNet_create $block reg_clk_delay_$stages]
+  $stage_net setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    $iterm disconnect
+    $iterm connect $stage_net
+  }
+  [$stage findITerm A] connect $root
+  [$stage findITerm Y] connect $stage_net
+  $stage setLocation [expr {$root_x - $stages * $dbu}] $root_y
+  $stage setPlacementStatus PLACED
+  incr stages
+  estimate_parasitics -placement
+  set last $gap
+  set gap [expr {[mean_arrival core_clk] - [mean_arrival reg_clk]}]
+  set step [expr {$last - $gap}]
+}
+puts [format "reg_clk: %d delay stages, arrives %.1f ps before core_clk" $stages $gap]
 global_connect
 
 # timing with the built tree
@@ -224,7 +277,7 @@ foreach net [$block getNets] {
 # its paths into the scan and clock gate enables are not timed at the core
 # period. Hold is repaired with scan_en free, so the chains get theirs too.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 
 # The hold cells (HB) are freed for this step only, as they give the delay
@@ -247,4 +300,4 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $build/reports/4_cts_setup.rpt
-write_db $build/4_cts.odb
+write_db $build/4_cts_func.odb

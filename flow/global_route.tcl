@@ -1,46 +1,17 @@
 source flow/common.tcl
 set build $::env(BUILD)
-read_db $build/4_cts.odb
+read_db $build/5_1_grt_shift.odb
 set ::clock_tree_built 1
 load_timing {slow fast} constraints/wte_func.sdc
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# clock trunk rule
-# The tree was built without rules because repair_timing stops on them
-# (ODB-0445). Every clock net that reaches no register gets double spacing
-# here instead. Its width stays at the minimum, because twice the minimum is
-# an illegal width on M4 and M5 in the kit's deck.
-create_ndr -name clock_trunk -spacing *2 -width *1
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set drives_clock 0
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-        set drives_clock 1
-      }
-    }
-    if {!$drives_clock} { incr registers }
-  }
-  if {$registers == 0} {
-    $net setNonDefaultRule $trunk_rule
-    incr trunks
-  }
-}
-puts "$trunks clock trunk nets on double spacing"
-
 # global route
+# The routes of the shift session are not kept in the database, so the
+# design is routed again with the same settings.
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-file mkdir $build/reports
-pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 # slew, load and timing repair with global route parasitics
@@ -51,7 +22,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -scenes slow
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -85,6 +56,8 @@ foreach {side label} {min hold max setup} {
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $build/reports/5_1_grt_setup.rpt
+report_checks -path_delay max -from [get_clocks reg_clk] -to [get_clocks core_clk] -scenes slow \
+  -group_path_count 5 -digits 1 > $build/reports/5_1_grt_crossings.rpt
 unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $build/reports/5_1_grt_hold.rpt
