@@ -77,11 +77,11 @@ proc eco_report {label corners {scan_en ""}} {
   }
 }
 
-# parasitics of the routed wires, the same for every corner
-proc eco_extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+# Late paths read the copy with the coupling to the reserved tracks doubled,
+# early paths the copy without it, as the reserved-track check times them.
+proc eco_read_parasitics {folder} {
+  read_spef -max $folder/aggressors_late.spef
+  read_spef -min $folder/aggressors_early.spef
 }
 
 # Incremental global routing, with the adjustments of the global route stage.
@@ -97,4 +97,47 @@ proc eco_start_routing {} {
 
 proc eco_end_routing {report} {
   global_route -end_incremental -allow_congestion -congestion_report_file $report -verbose
+}
+
+# signal nets with two or more pins and no wire
+proc eco_unrouted {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
+}
+
+# The router can stop on a pin that has no access point left (DRT-1231), on
+# a net that was not touched but whose neighbours moved. That net's wires are
+# destroyed too, and the route is run again.
+proc eco_detailed_route {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {
+      detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+    } message]} {
+      return
+    }
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set nets {}
+    foreach word [regexp -all -inline {[^\s]+} $message] {
+      set word [string trim $word {'".,:;()}]
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] 1 }
+      if {[$block findNet $word] ne "NULL"} { dict set nets $word 1 }
+    }
+    if {![dict size $nets]} {
+      error "no net found in: $message"
+    }
+    foreach name [dict keys $nets] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: route stopped on a pin without access, [dict size $nets] more nets unrouted: [dict keys $nets]"
+  }
 }

@@ -1,7 +1,8 @@
 # ECO on the routed database, second session: the functional mode, then the
 # detailed route of every net that either session changed
-# The parasitics are those extracted from the routed wires in the first
-# session; nets made or changed since have none, so the margins cover them.
+# The parasitics are those of the routed wires with the reserved tracks
+# filled; nets made or changed since have estimates, and the margins cover
+# them.
 source flow/common.tcl
 source flow/eco_common.tcl
 set build $::env(BUILD)
@@ -10,7 +11,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set ::clock_tree_built 1
 load_timing {slow fast} constraints/wte_func.sdc
-read_spef $build/5_3_eco.spef
+eco_read_parasitics $build/eco_parasitics
 eco_report "func routed" {slow fast} 0
 set before [eco_snapshot]
 eco_start_routing
@@ -22,7 +23,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
 set_dont_use [get_lib_cells */HB*]
 eco_report "func repaired" {slow fast} 0
 
@@ -33,6 +34,9 @@ global_connect
 check_supplies
 
 # detailed route of the nets without wires, and of any violation near them
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+set unrouted [eco_unrouted]
+puts "eco: $unrouted nets without wires"
+if {$unrouted} {
+  eco_detailed_route $build/reports/5_3_eco_drc.rpt
+}
 write_db $build/5_3_eco.odb
