@@ -141,3 +141,101 @@ proc eco_detailed_route {report} {
     puts "eco: route stopped on a pin without access, [dict size $nets] more nets unrouted: [dict keys $nets]"
   }
 }
+
+# useful skew
+# A register that still misses setup after the repair can take its clock one
+# buffer later, where every register on its leaf launches with slack to
+# spare. The leaf's driver keeps the new buffer alone as its load, and the
+# buffer drives the registers. Hold at the leaf is repaired afterwards. The
+# new net has no parasitics until it is routed, so the gain is read with
+# pin loads only and the margin covers its wire.
+proc eco_clock_register {iterm} {
+  set inst [$iterm getInst]
+  foreach pin [$inst getITerms] {
+    if {[$pin isClocked] && [$pin getNet] ne "NULL"} { return $pin }
+  }
+  return ""
+}
+
+proc eco_launch_slack {inst} {
+  set worst 1e9
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    set slack [get_property [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc eco_useful_skew {margin_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_BUFFER)]
+  set delayed 0
+  set tried {}
+  # The paths are read before any edit, which deletes them.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+                  -endpoint_path_count 1 -slack_max $margin_ps] {
+    lappend endpoints [get_property [get_property $path endpoint] full_name]
+  }
+  foreach pin_name $endpoints {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set endpoint [sta::sta_to_db_pin $pin]
+    if {$endpoint eq "NULL"} continue
+    set before [get_property $pin slack_max]
+    set clock_pin [eco_clock_register $endpoint]
+    if {$clock_pin eq ""} continue
+    set leaf [$clock_pin getNet]
+    if {[$leaf getName] in $tried} continue
+    lappend tried [$leaf getName]
+
+    # only leaves of registers whose own launches have room
+    set sinks {}
+    set room 1e9
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {![$iterm isClocked]} { set sinks {}; break }
+      lappend sinks $iterm
+      set room [expr {min($room, [eco_launch_slack [$iterm getInst]])}]
+    }
+    if {$driver eq "" || ![llength $sinks] || $room < 2 * $margin_ps} continue
+
+    set name "eco_skew_[llength $tried]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $leaf setDoNotTouch 0
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    lassign [sink_centre $sinks] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    set after [get_property $pin slack_max]
+    set left 1e9
+    foreach iterm $sinks {
+      set left [expr {min($left, [eco_launch_slack [$iterm getInst]])}]
+    }
+    if {$after > $before && $left >= $margin_ps} {
+      foreach object [list $leaf $net] { $object setDoNotTouch 1 }
+      incr delayed
+      puts [format "eco useful skew on %s: %d registers, endpoint %.1f -> %.1f ps, launch room %.1f -> %.1f ps" \
+        [$leaf getName] [llength $sinks] $before $after $room $left]
+    } else {
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $leaf setDoNotTouch 1
+    }
+  }
+  puts "eco: $delayed clock leaves delayed by one buffer"
+}

@@ -5,6 +5,7 @@
 # them.
 source flow/common.tcl
 source flow/eco_common.tcl
+source flow/clock_leaves.tcl
 set build $::env(BUILD)
 read_db $build/5_3_eco_shift.odb
 set block [ord::get_db_block]
@@ -21,6 +22,7 @@ eco_start_routing
 # change nets without changing a cell.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+eco_useful_skew $::env(ECO_SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
