@@ -105,6 +105,7 @@ $(BUILD)/3_3_place.odb: $(STAMPS)/place.sha256 | $(BUILD)/3_2_scan.odb
 
 # checks
 include tests/checks.mk
+include tests/bench.mk
 
 ci-bench:
 	signoff run signoff/wte.toml --only lock,design,bench,mutants,coverage -j 6

@@ -269,15 +269,24 @@ current position.
 Fetch space
 ~~~~~~~~~~~
 
-Each layer keeps the count of words that every accepted beat will need, from
-the skid buffer through capture, the two stages of vertical interpolation,
-packing and staging, and drives
-its ``fetch_space`` bit high only while its free words cover that count plus
-the beats that the reader may still send after the bit falls. The reader sees
-the registered bit up to four cycles late and may then start a run of four,
-and the bit itself lags the count by two beats, so ten beats of one word each
-are kept in hand, and one word more for a partly packed word. An accepted beat therefore always
-finds room in its layer, and a full layer never blocks another.
+Each layer counts the FIFO words that it holds or that its accepted beats
+will need. The count is the sum of:
+
+* the words stored in the FIFO and not yet read into the read window,
+* the words in the staging buffer,
+* one word for every beat of the layer in the skid buffer (head and spare
+  entry), in capture and in the two stages of vertical interpolation,
+* one word for a partly packed word.
+
+A beat counts only against the layer that its ``fetch_tdest`` names, wherever
+it waits. ``fetch_space[n]`` is a register. It is high in a cycle exactly when,
+at the clock edge that starts the cycle, the write side of layer ``n`` was
+receiving a frame (from taking the frame's parameter set until it takes in the
+frame's last beat) and the count was at most 246 words. The reader sees the
+registered bit up to four cycles late and may then start a run of four, and
+the bit itself lags the count by two beats, so ten words of the 256 are kept
+in hand. An accepted beat therefore always finds room in its layer, and a full
+layer never blocks another.
 
 Frames and keyframes
 --------------------

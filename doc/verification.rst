@@ -30,7 +30,8 @@ the engine makes progress (a watchdog of 20,000 cycles).
        layer, runs of one and four beats; prints the throughput figures and
        gives the activity for power
    * - model
-     - the model against values worked by hand from the formulas
+     - the model against values worked by hand from the formulas and the
+       fetch space threshold
    * - scaling
      - 2:1 up and down, 3:1 and 4:1 with their rates, a full FIFO at step 4
        refilled by four-beat runs, decimation, the step limit
@@ -44,7 +45,8 @@ the engine makes progress (a watchdog of 20,000 cycles).
      - next-frame beats sent early, two full-screen layers with the lower one
        fed first, overruns, empty rasters, the commit bound
    * - breach
-     - a reader that breaks the contract: no beat is lost
+     - the fetch space threshold, then a reader that breaks the contract: no
+       beat is lost
    * - registers
      - every register field, the arm rules, the working copies and fetch
        geometry, the fetch error bits
@@ -55,6 +57,16 @@ the engine makes progress (a watchdog of 20,000 cycles).
      - each reset alone and both together at their minimum length, in
        mid-traffic, at every cycle of a register transfer, from a random
        start state, and an access in the first cycle after each reset
+
+The breach run first holds the display, so that the issue unit stops after
+its 25 output credits, before the windows of the upper layers (columns 28 to
+31, one word a line). Each of these layers then keeps exactly the two words of
+its read window, so after ``k`` lines its count is ``k - 2``. Every upper
+layer is sent 248 lines, and the run checks ``fetch_space`` of every layer for
+eight cycles (high at 246 words). Layer 1 then gets one line more and its bit
+must fall (247 words). Last, layer 0 is sent beats until its FIFO is full and
+the skid buffer holds two of its beats, and the bits are checked again,
+because those beats count against layer 0 alone.
 
 RTL assertions
 --------------
@@ -104,6 +116,47 @@ gave 100% of lines (894 of 894) and 99.7% of branches (375 of 376). The
 branch not taken is the saturation of the overrun counter in the register
 file, which needs 65,535 overruns.
 
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic, and runs every bench run on each of them. In each draw
+one more mutant was proved equivalent and replaced. The first row below is
+from the sign-off run of route-2, the second from
+``signoff run signoff/wte.toml --only design,bench,mutants -j 3`` with the
+fetch space checks in the breach run. The RTL is at commit f52af85 in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules
+     - control logic
+     - survivors
+   * - before the fetch space checks
+     - 29 of 30
+     - 19 of 20
+     - 13, 110
+   * - with the fetch space checks
+     - 30 of 30
+     - 19 of 20
+     - 110
+
+In mutant 13 the compare of the skid buffer's spare destination with 3 is
+stuck at 1, so that layer 3 counts a beat of any layer in the spare entry. Its
+``fetch_space`` bit then falls one word early, which only an exact check of
+the threshold can see. The breach run now catches it (``fetch_space[3]`` is 0
+at 246 words while the skid buffer holds two beats of layer 0).
+
+Mutant 110 sets the reset value of ``difference_first`` in the read unit of
+layer 1 to 1. That bit only enables the load of the alpha stage's copy of the
+fade, so the mutant adds one load of the copy in the first cycle in which the
+layer is awake after a reset. The copy is loaded again as the first pixel of
+every frame enters the stage before, ahead of every pixel that uses it, and
+the extra load writes the value that the reset left in the copy (0). No output
+can differ, so no test catches it. The command's proof did not decide it
+within its time limit, and it stays a survivor within the bar.
+
 Timing with the reserved M7 tracks filled
 -----------------------------------------
 
@@ -119,8 +172,44 @@ design of run route-2 it fails: setup at SS goes from -9.8 to -15.8 ps and
 hold at FF from -1.8 to -3.8 ps, with 2,585 nets coupled to the
 aggressors (525.9 fF in all).
 
-Planned, not yet run
---------------------
+Bench at LAYERS = 3
+-------------------
 
-* The throughput and port budget at ``LAYERS = 3`` (design review R10). The
-  testbench may not override the parameter, so this needs a run of its own.
+A bench run of the sign-off command may not override a parameter of dut, so
+``make bench-layers3`` (``tests/layers3/run.sh``) builds the testbench with
+Verilator on copies of the model and of the bench top in which ``LAYERS`` is
+3. It uses the kit's SRAM models, with the write corrected because the kit's
+model ORs the new data into the old word, and behavioural models of the two
+library cells that the RTL instantiates. It makes every run of
+``design.json`` and fails, naming the run, when a run does not end with
+``BENCH PASS`` or prints an error. With the RTL at commit f52af85 all twelve
+runs pass, and the target takes 32 s, of which the build is about 18 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (pixels per 1,000 cycles)
+     - LAYERS = 3
+     - LAYERS = 4
+   * - every layer at 1:1
+     - 1,000 (times 3 layers: 3,000)
+     - 750 (times 4 layers: 3,000)
+   * - one layer at 1:1
+     - 1,000
+     - 1,000
+   * - one layer at 3:1
+     - 638
+     - 636
+   * - one layer at 4:1
+     - 473
+     - 472
+
+At three layers and 1:1 the fetch stream and the SRAM ports are used in full,
+which is the case of design review R10, and the output still keeps one pixel
+per clock. The first build at ``LAYERS = 3`` lost fetch frames in the
+testbench, because push_back and pop_front on an array of three queues lose
+elements in Verilator 5.046. The reader now keeps one queue for each of the
+four values of ``fetch_tdest``.
+
+Only the testbench has run at ``LAYERS = 3``. Synthesis, the layout and the
+sign-off checks other than the bench have run at ``LAYERS = 4`` alone.

@@ -4,6 +4,9 @@ package wte_model_pkg;
 
   localparam int LAYERS = 4;
   localparam int LAYER_WORDS = 11;
+  localparam int FIFO_WORDS = 256;
+  localparam int SPACE_MARGIN = 10;
+  localparam int READ_WINDOW = 2;
 
   typedef bit [31:0] word_t;
   typedef bit [29:0] frame_t [];
@@ -373,6 +376,19 @@ package wte_model_pkg;
       end
     end
     return data;
+  endfunction
+
+  // fetch space
+
+  function automatic longint line_words(layer_params_t p);
+    return (p.columns + 3) / 4;
+  endfunction
+
+  // The count is a layer's FIFO words not yet read into its read window, its staged
+  // words, one word for each of its beats in the skid buffer and the write pipeline,
+  // and one for a partly packed word.
+  function automatic bit fetch_space_bit(bit receiving, longint count);
+    return receiving && count <= FIFO_WORDS - SPACE_MARGIN;
   endfunction
 
   // vertical interpolation of one fetch line, as the write side stores it

@@ -13,7 +13,7 @@ package wte_bench_pkg;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_4K60, READY_HOLD} ready_mode_t;
 
   class wte_bench;
-    virtual wte_tb_if vif;
+    virtual wte_tb_if #(.LAYERS(LAYERS)) vif;
     register_model regs;
     fetch_reader reader;
     pixel_checker display;
@@ -76,7 +76,7 @@ package wte_bench_pkg;
     int race_geometry;
     int race_outcomes [3][2];
 
-    function new(virtual wte_tb_if bus, real period);
+    function new(virtual wte_tb_if #(.LAYERS(LAYERS)) bus, real period);
       longint period_ps;
       vif = bus;
       regs = new();
@@ -1005,9 +1005,91 @@ package wte_bench_pkg;
 
     // a reader that breaks the fetch space contract
 
+    // fetch_space of every layer against its count, for eight cycles
+    task check_space(string place, longint count [LAYERS], bit [LAYERS-1:0] receiving);
+      repeat (8) begin
+        after_edge();
+        for (int n = 0; n < LAYERS; n++)
+          if (fetch_space_s[n] != fetch_space_bit(receiving[n], count[n]))
+            fail($sformatf("%s: fetch_space[%0d] is %0d at a count of %0d words", place, n,
+                           fetch_space_s[n], count[n]));
+      end
+    endtask
+
+    // The display holds the output once its 25 credits are issued, which is before the
+    // windows of the upper layers, so each of them keeps the first two words of its FIFO
+    // in its read window and no more. The upper layers stop at 246 words, layer 1 then
+    // goes to 247, and layer 0 fills its FIFO until the skid buffer holds two of its beats.
+    task space_threshold();
+      frame_params_t f;
+      longint count [LAYERS];
+      bit [LAYERS-1:0] receiving;
+      longint lines;
+      longint blocked;
+
+      ready_mode = READY_HOLD;
+      hold_until = CYCLE_LIMIT;
+      reader.policy = LOWEST_LAYER;
+      reader.run_length = 4;
+      write_global(32, 252, color(200, 100, 50), 0, 4'hf);
+      static_layer(0, window(0, 0, 32, 40, 0, 0, 32, 40));
+      for (int n = 1; n < LAYERS; n++)
+        static_layer(n, window(28, 0, 4, 252, 3 * n, 5 - n, 4, 252, 1024 - 200 * n));
+      arm();
+      for (int n = 0; n < LAYERS; n++)
+        reader.beat_limit[n] = reader.layer_beats[n];
+      sync_frame(1);
+
+      f = regs.params;
+      for (int n = 0; n < LAYERS; n++) begin
+        receiving[n] = f.layer[n].active;
+        count[n] = 0;
+      end
+      for (int n = 1; n < LAYERS; n++) begin
+        count[n] = FIFO_WORDS - SPACE_MARGIN;
+        lines = (count[n] + READ_WINDOW) / line_words(f.layer[n]);
+        reader.beat_limit[n] += lines * line_beats(f.layer[n]);
+      end
+      space_settled();
+      check_space("upper layers at 246 words", count, receiving);
+
+      count[1]++;
+      reader.beat_limit[1] += line_beats(f.layer[1]);
+      space_settled();
+      check_space("layer 1 at 247 words", count, receiving);
+
+      // layer 0 is full once it holds more than 254 words
+      blocked = blocked_cycles;
+      reader.beat_limit[0] = -1;
+      while (blocked_cycles < blocked + 4)
+        after_edge();
+      count[0] = FIFO_WORDS - 1;
+      check_space("skid buffer full of layer 0 beats", count, receiving);
+
+      for (int n = 0; n < LAYERS; n++)
+        reader.beat_limit[n] = -1;
+      hold_until = cycle;
+      wait_idle();
+      blocked_cycles = 0;
+    endtask
+
+    // waits until the reader has sent every beat that it may, and the write paths are idle
+    task space_settled();
+      bit sending;
+      do begin
+        after_edge();
+        sending = 0;
+        for (int n = 0; n < LAYERS; n++)
+          if (reader.frames[n].size() != 0 && reader.below_limit(n))
+            sending = 1;
+      end while (sending || vif.fetch_tvalid);
+      wait_core(40);
+    endtask
+
     task run_breach();
-      ready_mode = READY_RANDOM;
       reader.breach = 1;
+      space_threshold();
+      ready_mode = READY_RANDOM;
 
       // runs into a full layer while the display waits
       reader.policy = LOWEST_LAYER;
@@ -1529,7 +1611,7 @@ package wte_bench_pkg;
       longint phase;
 
       model_errors = 0;
-      seeds = '{0, 0, 0, 0};
+      seeds = '{default: 0};
 
       expect_value("interpolate 100 300 256", interpolate(100, 300, 256), 150);
       expect_value("interpolate 0 -7 512", interpolate(0, -7, 512), -3);
@@ -1567,6 +1649,9 @@ package wte_bench_pkg;
       expect_value("blend 1 1023 0", blend(1, 1023, 0), 1);
       expect_value("blend 300 100 900", blend(300, 100, 900), 666);
       expect_value("signed edge", field(pair_word(3, -5, 14), 16, 14, 1), -5);
+      expect_value("fetch space at 246 words", fetch_space_bit(1, 246), 1);
+      expect_value("fetch space at 247 words", fetch_space_bit(1, 247), 0);
+      expect_value("fetch space between frames", fetch_space_bit(0, 0), 0);
 
       // fetch geometry of a clipped 2:1 window
       set = '{default: 0};
@@ -1590,6 +1675,7 @@ package wte_bench_pkg;
       expect_value("clip M", p.columns, 89);
       expect_value("clip NY", p.lines, 9);
       expect_value("clip acc_v0", p.acc_v0, 0);
+      expect_value("clip words", line_words(p), 23);
       expect_value("clip source line", p.cy + (line_position(p, 2) >> 12), 13);
       expect_value("clip source column", source_column(p, 2), 19);
 

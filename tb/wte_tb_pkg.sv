@@ -209,7 +209,9 @@ package wte_tb_pkg;
   typedef enum int {ROUND_ROBIN, RANDOM_LAYER, LOWEST_LAYER} reader_policy_t;
 
   class fetch_reader;
-    fetch_frame_t frames [LAYERS][$];
+    // One queue for each value of fetch_tdest, whatever LAYERS is. With three queues,
+    // push_back and pop_front lose elements in Verilator 5.046.
+    fetch_frame_t frames [4][$];
     longint line_index [LAYERS];
     longint beat_index [LAYERS];
     longint frame_end [LAYERS];
@@ -222,6 +224,9 @@ package wte_tb_pkg;
     longint run_starts;
     longint layer_beats [LAYERS];
     int layer_runs [LAYERS];
+
+    // a layer gets no beat once layer_beats reaches its limit, and a negative limit has no effect
+    longint beat_limit [LAYERS];
 
     reader_policy_t policy;
     int run_length;
@@ -264,6 +269,7 @@ package wte_tb_pkg;
         frame_end[n] = -1000;
         layer_beats[n] = 0;
         layer_runs[n] = 0;
+        beat_limit[n] = -1;
       end
       foreach (history[i])
         history[i] = 0;
@@ -303,8 +309,12 @@ package wte_tb_pkg;
       return history[delay][n];
     endfunction
 
+    function bit below_limit(int n);
+      return beat_limit[n] < 0 || layer_beats[n] < beat_limit[n];
+    endfunction
+
     function bit eligible(int n, longint cycle);
-      if (frames[n].size() == 0)
+      if (frames[n].size() == 0 || !below_limit(n))
         return 0;
       if (breach)
         return 1;
@@ -376,7 +386,8 @@ package wte_tb_pkg;
       end
       valid = 0;
 
-      if (run_left > 0 && frames[run_layer].size() != 0 && !frame_start(run_layer)) begin
+      if (run_left > 0 && frames[run_layer].size() != 0 && !frame_start(run_layer) &&
+          below_limit(run_layer)) begin
         make_beat(run_layer);
         return;
       end
