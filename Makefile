@@ -138,3 +138,4 @@ FORCE:
 
 # clock tree, routing, finishing and views
 include flow/backend.mk
+include flow/leakage.mk

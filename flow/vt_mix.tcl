@@ -23,3 +23,13 @@ if {$slvt_percent > 32.0} {
   exit 1
 }
 puts [format "PASS: SLVT is %.2f%% of cells, within 32%%" $slvt_percent]
+
+# RVT floor, after the leakage-recovery ECO only
+if {[info exists ::env(VT_RVT_MIN_PERCENT)]} {
+  set rvt_percent [expr {100.0 * [dict get $counts RVT] / max(1, $total)}]
+  if {$rvt_percent < $::env(VT_RVT_MIN_PERCENT)} {
+    puts [format "FAIL: RVT is %.2f%% of cells, below %s%%" $rvt_percent $::env(VT_RVT_MIN_PERCENT)]
+    exit 1
+  }
+  puts [format "PASS: RVT is %.2f%% of cells, at least %s%%" $rvt_percent $::env(VT_RVT_MIN_PERCENT)]
+}
