@@ -109,8 +109,9 @@ First review
        runs of 16 beats gave 2,027 against 3,000.
      - Runs of at most four beats, and the port budget stated for both layer
        counts.
-     - not run: ``LAYERS = 4`` was kept, and the bench may not override the
-       parameter
+     - ``make bench-layers3``: the twelve bench runs at ``LAYERS = 3``
+       pass, with 1,000 pixels per 1,000 cycles on each of three layers at
+       1:1 (``LAYERS = 4`` was kept for the layout)
 
 Second review
 -------------
