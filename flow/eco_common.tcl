@@ -112,33 +112,36 @@ proc eco_unrouted {} {
 
 # The router can stop on a pin that has no access point left (DRT-1231), on
 # a net that was not touched but whose neighbours moved. That net's wires are
-# destroyed too, and the route is run again.
+# destroyed too, and the route is run again. The pin is named only in the
+# router's message, so the messages are captured.
 proc eco_detailed_route {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
+    utl::teeStringBegin
+    set failed [catch {
       detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
-    } message]} {
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 3 || ![llength $pins]} {
       error $message
     }
     set nets {}
-    foreach word [regexp -all -inline {[^\s]+} $message] {
-      set word [string trim $word {'".,:;()}]
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] 1 }
-      if {[$block findNet $word] ne "NULL"} { dict set nets $word 1 }
+    foreach {line pin_name} $pins {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 on $pin_name, which names no connected pin"
+      }
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
     }
-    if {![dict size $nets]} {
-      error "no net found in: $message"
-    }
-    foreach name [dict keys $nets] {
-      set wire [[$block findNet $name] getWire]
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "eco: route stopped on a pin without access, [dict size $nets] more nets unrouted: [dict keys $nets]"
+    puts "eco: route stopped on a pin without access, nets unrouted again: [dict keys $nets]"
   }
 }
 

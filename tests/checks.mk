@@ -1,5 +1,7 @@
 BUILD ?= build/wte
 SIGNOFF_JOBS ?= 4
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: four-state scan-shift utilization m7-tracks m7-aggressors signoff
 
@@ -29,12 +31,22 @@ SIGNOFF_CHECKS = four-state "scan-shift SCAN_SHIFT_ODB=$(BUILD)/final.odb" utili
   $(foreach stage,$(VT_MIX_STAGES),"vt-mix VT_MIX_ODB=$(BUILD)/$(stage).odb")
 SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 
+# The sign-off run goes on in the background beside the project's own
+# checks. Only the line of the sub-makes carries $(MAKE), so that a dry run
+# (make -n) starts neither the sign-off run nor a check.
+SIGNOFF_RC = $(BUILD)/signoff_run.rc
 signoff: finish
-	@rm -f $(SIGNOFF_FAILED)
+	@rm -f $(SIGNOFF_FAILED) $(SIGNOFF_RC)
+	@mkdir -p $(LOGS)
+	@{ signoff run signoff/wte.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_RC); } \
+	  > $(LOGS)/signoff_run.log 2>&1 &
 	@for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== make $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo "make $$check" >> $(SIGNOFF_FAILED); \
 	done
-	signoff run signoff/wte.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	@while [ ! -s $(SIGNOFF_RC) ]; do sleep 10; done
+	@tail -60 $(LOGS)/signoff_run.log
+	@if [ "$$(cat $(SIGNOFF_RC))" != 0 ] || ! grep -q '^SIGNOFF PASS' $(LOGS)/signoff_run.log; then \
+	  echo "signoff run: not SIGNOFF PASS" >> $(SIGNOFF_FAILED); fi
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff passed"
