@@ -51,7 +51,7 @@ route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/final.gds $(BUILD)/final.png
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wte_$(corner).lib) $(VIEWS)/wte.lef \
-  $(VIEWS)/wte_func.sdc $(VIEWS)/wte_shift.sdc
+  $(VIEWS)/wte_func.sdc $(VIEWS)/wte_shift.sdc $(VIEWS)/wte.gds $(VIEWS)/wte.v
 
 # clock tree
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
@@ -128,8 +128,20 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt flow/check_gds.py
 	@tail -12 $(LOGS)/6_gds_check.log
 
 # hand-off views
-$(STAMPS)/views.sha256: $(STAMPS)/finish.sha256 FORCE
+# The views come from the leakage-recovery ECO's database. A flavor swap
+# moves no pin, wire or obstruction, so the abstract of the closed database
+# serves it unchanged.
+VIEWS_ODB = $(BUILD)/leakage/final.odb
+$(STAMPS)/views.sha256: $(STAMPS)/leakage.sha256 FORCE
 	$(call stamp,flow/views.tcl constraints/wte_func.sdc constraints/wte_shift.sdc,$(VIEW_CORNERS),$<)
+
+$(VIEWS)/wte.gds: $(BUILD)/leakage/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/wte.v: $(BUILD)/leakage/final.v
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS)/wte_%.sdc: constraints/wte_%.sdc $(STAMPS)/views.sha256
 	@mkdir -p $(@D)
@@ -141,5 +153,5 @@ $(VIEWS)/wte_func_views.sdc: constraints/wte_func.sdc $(STAMPS)/views.sha256
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/wte_%.lib: $(STAMPS)/views.sha256 $(VIEWS)/wte_func_views.sdc | $(BUILD)/final.odb
-	$(call run,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,7_views_$*)
+$(VIEWS)/wte_%.lib: $(STAMPS)/views.sha256 $(VIEWS)/wte_func_views.sdc | $(VIEWS_ODB)
+	$(call run,VIEWS_ODB=$(VIEWS_ODB) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,9_views_$*)

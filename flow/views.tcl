@@ -1,7 +1,7 @@
 source flow/common.tcl
 set build $::env(BUILD)
 set corner $::env(VIEW_CORNER)
-read_db $build/final.odb
+read_db $::env(VIEWS_ODB)
 set ::clock_tree_built 1
 
 # One corner a session, because with several loaded the timing model of one
