@@ -41,10 +41,50 @@ proc eco_legalize {before} {
 }
 
 # The wires of every signal net on a new or changed cell are destroyed, so
-# that the detailed router routes them again from their new guides.
+# that the detailed router routes them again from their new guides. A cell
+# that touches a new or moved one can lose the access to a pin that its old
+# wire used, and the router then stops on that pin (DRT-1231), so the nets of
+# those neighbours are routed again too.
+proc eco_neighbours {changed} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bucket [expr {5 * $dbu}]
+  set margin [expr {$dbu / 10}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+      for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
+        lappend grid($x,$y) $inst
+      }
+    }
+  }
+  set found {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+      for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+        if {![info exists grid($x,$y)]} continue
+        foreach other $grid($x,$y) {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+          dict set found [$other getName] $other
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 proc eco_unroute {before} {
+  set changed [eco_changed $before]
   set nets {}
-  foreach inst [eco_changed $before] {
+  foreach inst [concat $changed [eco_neighbours $changed]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -55,51 +95,9 @@ proc eco_unroute {before} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "eco: [llength [eco_changed $before]] new or changed cells, [dict size $nets] nets to route again"
+  puts "eco: [llength $changed] new or changed cells, [dict size $nets] nets of them and their neighbours to route again"
 }
 
-# In the functional session scan_en is held low for the report, as sign-off's
-# func mode holds it; the repairs leave it free for hold.
-proc eco_report {label corners {scan_en ""}} {
-  if {$scan_en ne ""} {
-    set_case_analysis $scan_en [get_ports scan_en]
-  }
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    foreach {side name} {max setup min hold} {
-      puts [format "eco %s %s %s: wns %.1f ps, tns %.1f ps" $label $name $corner \
-        [expr {min(0, [sta::worst_slack_scene $scene $side]) * 1e12}] \
-        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-    }
-  }
-  if {$scan_en ne ""} {
-    unset_case_analysis [get_ports scan_en]
-  }
-}
-
-# Late paths read the copy with the coupling to the reserved tracks doubled,
-# early paths the copy without it, as the reserved-track check times them.
-proc eco_read_parasitics {folder} {
-  read_spef -max $folder/aggressors_late.spef
-  read_spef -min $folder/aggressors_early.spef
-}
-
-# Incremental global routing, with the adjustments of the global route stage.
-# The routed wires around a changed net leave less room than the first global
-# route had, so the changed nets may overflow a little: the overflow is
-# reported, and the detailed router resolves it.
-proc eco_start_routing {} {
-  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -start_incremental
-}
-
-proc eco_end_routing {report} {
-  global_route -end_incremental -allow_congestion -congestion_report_file $report -verbose
-}
-
-# signal nets with two or more pins and no wire
 proc eco_unrouted {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -126,7 +124,7 @@ proc eco_detailed_route {report} {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 3 || ![llength $pins]} {
+    if {$attempt == 5 || ![llength $pins]} {
       error $message
     }
     set nets {}
