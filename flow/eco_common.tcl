@@ -98,6 +98,48 @@ proc eco_unroute {before} {
   puts "eco: [llength $changed] new or changed cells, [dict size $nets] nets of them and their neighbours to route again"
 }
 
+# In the functional session scan_en is held low for the report, as sign-off's
+# func mode holds it; the repairs leave it free for hold.
+proc eco_report {label corners {scan_en ""}} {
+  if {$scan_en ne ""} {
+    set_case_analysis $scan_en [get_ports scan_en]
+  }
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach {side name} {max setup min hold} {
+      puts [format "eco %s %s %s: wns %.1f ps, tns %.1f ps" $label $name $corner \
+        [expr {min(0, [sta::worst_slack_scene $scene $side]) * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  if {$scan_en ne ""} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+# Late paths read the copy with the coupling to the reserved tracks doubled,
+# early paths the copy without it, as the reserved-track check times them.
+proc eco_read_parasitics {folder} {
+  read_spef -max $folder/aggressors_late.spef
+  read_spef -min $folder/aggressors_early.spef
+}
+
+# Incremental global routing, with the adjustments of the global route stage.
+# The routed wires around a changed net leave less room than the first global
+# route had, so the changed nets may overflow a little: the overflow is
+# reported, and the detailed router resolves it.
+proc eco_start_routing {} {
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}
+
+proc eco_end_routing {report} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $report -verbose
+}
+
+# signal nets with two or more pins and no wire
 proc eco_unrouted {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
