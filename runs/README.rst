@@ -129,6 +129,39 @@ that changed the design.
      -
      -
 
+   * - close-1 (global route)
+     - 95a89db (netlist of f52af85)
+     - global routing
+     - -30.0
+     - -73.2
+     - 0 (FF), 0 (shift)
+     - 0
+     -
+     - 117,219
+     -
+
+   * - close-1 (detailed route)
+     - 95a89db
+     - detailed routing
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+
+   * - close-1 (ECO, reserved tracks filled)
+     - acd812f
+     - ECO repairs
+     - met
+     - 0
+     - met (SS, FF, shift)
+     -
+     -
+     -
+     -
+
 Records
 -------
 
@@ -139,3 +172,5 @@ Records
 * :doc:`route-1` (RTL freeze, global routing, and the detailed router's first pass)
 * :doc:`route-2` (detailed route to no violation, fill, GDS, and the first full sign-off run)
 * :doc:`eco-1` (repairs on the routed database in both modes; its detailed route did not fit in memory)
+* :doc:`drt-memory` (the detailed router's memory against thread count and allocator)
+* :doc:`close-1` (closure flow: balanced clocks, shift hold, margins, ECO with the reserved tracks filled)

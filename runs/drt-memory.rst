@@ -65,8 +65,12 @@ glibc to two arenas (eco-1's retry) lowered it, but made pin access three
 times slower.
 
 The flow now loads jemalloc (Debian's ``libjemalloc2``) into every session
-that routes in detail, and keeps 12 threads for the router. The run's peak
-is recorded below.
+that routes in detail, and keeps 12 threads for the router. In run close-1
+the detailed route then peaked at 32.8 GB resident (sampled every 10 s; the
+router's own figure 32.3 GB) at the end of its first pass, held 3 to 7 GB
+between passes where glibc had held 31 to 35 GB, and left at least 12.3 GB
+of the machine available while three other sessions ran beside it. It
+ended after six passes with no violation in 2 h 29 min.
 
 A lower top layer was also tried, but the router already takes M7 as its
 top layer from ``set_routing_layers`` and refuses ``-top_routing_layer``

@@ -13,15 +13,17 @@ ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 ![routed layout of run route-2](doc/layout.png)
 
 The layout is not signed off. The RTL is frozen at commit f52af85. Run
-route-2 took that commit through every stage to the GDS, with the flow of
-commit 8b8cd05: the detailed route ended with no violation, and the full
-`signoff run` in both modes, recorded in `runs/signoff.csv`, ended SIGNOFF
-OPEN (runs/route-2.rst). Every check passes except two, each with its row and
-figure in `signoff/pending`: slack (setup in func at SS by 9.7 ps at two
-endpoints, hold in func at FF by 0.5 ps at one, and hold in shift by up to
-195.7 ps on the register port's paths from reg_clk to core_clk) and clocks
-(clock pin slew at TT up to 81.8 ps against 60 ps at 82 pins). The figures
-below are from route-2 unless the row names another run.
+close-1 rebuilt the layout from its placement with the closure flow: the
+clock tree balances reg_clk to core_clk and keeps its leaves at their
+registers, hold is repaired in the shift mode as well as the functional one,
+setup and hold are repaired to margins derived in the specification, and an
+ECO on the routed database times every path with the reserved M7 tracks
+filled (runs/close-1.rst). Its detailed route ended with no violation, and
+the ECO met setup and hold in both modes at SS and FF in its own timing with
+the tracks filled. The ECO's detailed route of the changed nets and the full
+sign-off run of close-1 had not finished when this was written, so the
+figures below are still those of run route-2, whose `signoff run`, recorded
+in `runs/signoff.csv`, ended SIGNOFF OPEN on slack and clock slew.
 
 ## Targets and results
 
@@ -42,7 +44,7 @@ below are from route-2 unless the row names another run.
 | routing | no overflow, no DRC violation | no overflow; detailed route 0 violations; sign-off routing passes, drc passes on the 85 of 425 windows it drew | route-2 at 8b8cd05 |
 | static IR drop per rail | <= 2% | 0.56% on VDD, 0.54% on VSS, fed over the grid's M9 pins | route-2 at 8b8cd05 |
 | timing with the reserved M7 tracks filled | WNS >= 0 | setup -15.8 ps at SS, hold -3.8 ps at FF (own check) | route-2 at 8b8cd05 |
-| RVT after the leakage ECO | >= 30% | not run yet | |
+| RVT after the leakage ECO | >= 30% | 89.3% of logic cells, leakage at TT 1.278 -> 1.128 mW (trial on route-2's database, not a closed one) | leakage ECO at 9a5673d |
 
 ## RTL freeze
 
@@ -66,30 +68,53 @@ macros over the core, three wide by two high:
 ## Status
 
 Done: specification and interface specification (doc/), reference model,
-RTL at `LAYERS = 4`, frozen, the self-checking testbench with twelve runs,
+RTL at `LAYERS = 4`, frozen, the self-checking testbench with twelve runs
+(also run at `LAYERS = 3`),
 coverage, constraints for both modes, and the flow through synthesis,
 floorplan, power grid, placement, scan insertion, clock tree, global and
 detailed routing, fill and GDS (`make finish`), and `make signoff`. The
 routed design of run route-2 has no routing or DRC violation and passes 26
 sign-off checks in both modes.
 
-A first ECO on the routed database (`make eco`, run eco-1, runs/eco-1.rst)
-repaired hold in the shift mode, the slow clock leaves and the functional
-margins in its own timing, but its detailed route over the routed database
-needed 35 GB at a fifth of its first pass and was stopped; the stage is not
-yet on the way to the finish stage, and no ECO database exists.
+Closure (run close-1, runs/close-1.rst): the clock tree stage now delays
+reg_clk at its root to core_clk's insertion (ten BUFx4 stages, from 260.5
+to 8.0 ps apart at placement) and clusters leaves by 16 registers and 20 um,
+and hold is repaired in the shift mode after the clock tree and in global
+routing. Setup is repaired to 20 ps and hold to 15 ps before routing, from
+the per-endpoint differences of route-2 given in the specification (Timing
+closure margins). The detailed router runs with jemalloc and peaked at
+32.8 GB instead of 38.4 GB (runs/drt-memory.rst). The ECO on the routed
+database (`make eco`) times every path with the reserved M7 tracks filled,
+mends slow clock leaves, repairs setup with sizing and one clock buffer of
+useful skew where sizing stops, repairs hold, and routes the changed nets
+and their neighbours' again; the finish stage reads its database. On
+close-1 it met setup and hold in its own timing, but its detailed route over
+the whole die stopped on pins without access points (DRT-1231) and had not
+ended when the session's time ran out, so close-1 has no final database and
+no sign-off run yet.
 
-Open: the two checks of `signoff/pending` (slack and clock slew, above), the
-M7 aggressor check (`make m7-aggressors` fails: setup -15.8 ps at SS and
-hold -3.8 ps at FF with a wire on every reserved track), the leakage-recovery
-ECO, the hand-off views (`make views` has not run), and the run at
-`LAYERS = 3`. The IR check feeds each rail over all the grid's M9 pins,
-which is optimistic beside bumps at a pitch. The crossings check takes
-`scan_en` as 0, so scan paths between the clocks rest on the scan shift
-simulation and the shift mode's timing. Two mutants survive (the fetch
-input's spare destination compare, and the reset value of a read unit's
-`difference_first`). Synthesis gives 103,015 cells against the plan's
-estimate of about 50,000 (sign-off's bar is 150,000).
+The leakage-recovery ECO (`make leakage`, `signoff/wte_eco.toml`) and the
+hand-off views (`make views`) exist. The leakage ECO was tried on route-2's
+closed database only: 28,110 flavor swaps, RVT from 66.3% to 89.3%, SLVT
+from 10.1% to 3.4%, leakage at TT from 1.278 to 1.128 mW (sign-off's power
+check) and at SS from 2.470 to 1.643 mW, with no slack made worse beyond
+0.03 ps at one failing endpoint. The views have not run on an ECO database.
+
+Open: the two checks of `signoff/pending` (route-2's slack and clock slew,
+above), until close-1 is routed after its ECO and signed off; the M7
+aggressor check on a closed database (route-2: setup -15.8 ps at SS, hold
+-3.8 ps at FF); the leakage ECO on the closed database and its sign-off
+run; the hand-off views; and the integration notes' figures. The IR check
+feeds each rail over all the grid's M9 pins, which is optimistic beside
+bumps at a pitch. The crossings check takes `scan_en` as 0, so scan paths
+between the clocks rest on the scan shift simulation and the shift mode's
+timing. One mutant survives (the reset value of a read unit's
+`difference_first`, whose only effect is an extra load of a value that
+reset already left). The bench's rates at steps 3 and 4 (636 and 472 pixels
+per 1,000 cycles) are below the specification's approximate 666 and 499.
+Synthesis gives 103,015 cells against the plan's estimate of about 50,000
+(sign-off's bar is 150,000). The RTL assertions that can fire at time 0
+from random start states are not yet gated by reset.
 
 The block is flat, so the check of flat timing across a hierarchy does not
 apply. The SDC sets no limit on clock-path slew, so there is no own check of
@@ -114,12 +139,15 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | `make ci-floorplan` | the floorplan and scan target check |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, fill and GDS |
 | `make eco` | ECO on the routed database in both modes, timed with the reserved M7 tracks filled, and the detailed route of the nets it changed |
-| `make signoff` | every stage through the GDS, the project's own checks, then the full `signoff run` |
+| `make signoff` | every stage through the GDS, then the full `signoff run` beside the project's own checks; fails unless SIGNOFF PASS and every check passes |
+| `make leakage`, `make leakage-checks` | the leakage-recovery ECO on the closed database, its GDS, and its Vt mix and reserved-track timing |
+| `make views` | hand-off views of the leakage ECO's database: Liberty at SS, TT and FF, SPEF, abstract LEF, GDS, netlist and SDC |
+| `make bench-layers3` | the twelve bench runs at `LAYERS = 3` (outside CI) |
 | `make four-state` | the four-state simulation of the RTL |
 | `make scan-shift` | the scan shift simulation through every chain |
 | `make utilization`, `make m7-tracks` | utilization of the final core, and no wire on a reserved M7 track |
 | `make m7-aggressors` | setup and hold with a wire on every reserved M7 track |
-| `make vt-mix` | the SLVT share of a stage's database |
+| `make vt-mix` | the SLVT share of a stage's database (and an RVT floor when `VT_RVT_MIN_PERCENT` is set) |
 | `make picture` | copies the routed picture of the finish stage to doc/ |
 
 The test command that CI runs is `.ci/run`, which calls the four `ci-` targets
