@@ -149,8 +149,9 @@ pin of the earlier stop), and went on after unrouting its net. Each first
 pass over the routed die took about 35 minutes at up to 35.8 GB resident,
 with 12.6 GB of the machine left. The router's count of violations did not
 start again with the second route of the session: the first stopped at
-4,959, and the second went on from there to 12,027 at 90% of its first
-pass, so the markers of the stopped route appear to carry over.
+4,959, and the second went on from there and ended its first pass with
+13,955 (37 min, peak 35.4 GB), so the markers of the stopped route appear
+to carry over. Its second pass stood at 20% after 8 minutes.
 
 Not finished
 ------------
