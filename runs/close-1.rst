@@ -156,8 +156,8 @@ to carry over. Its second pass stood at 20% after 8 minutes.
 Not finished
 ------------
 
-The ECO's second route of that session had not ended when the session's
-time ran out, and it was stopped. No ECO database, final
+The ECO's second route of that session had not ended when the run was
+stopped. No ECO database, final
 database, GDS or sign-off run of close-1 exists, and
 ``runs/signoff.csv`` and ``signoff/pending`` still hold route-2's run. The
 ECO stage is as committed, and ``make signoff`` rebuilds it from the routed

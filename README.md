@@ -90,7 +90,7 @@ useful skew where sizing stops, repairs hold, and routes the changed nets
 and their neighbours' again; the finish stage reads its database. On
 close-1 it met setup and hold in its own timing, but its detailed route over
 the whole die stopped on pins without access points (DRT-1231) and had not
-ended when the session's time ran out, so close-1 has no final database and
+ended when the run was stopped, so close-1 has no final database and
 no sign-off run yet.
 
 The leakage-recovery ECO (`make leakage`, `signoff/wte_eco.toml`) and the
