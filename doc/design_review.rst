@@ -160,8 +160,12 @@ Second review
        wires on every reserved M7 track, before and after the leakage ECO.
      - ``make m7-aggressors`` (tests/m7_aggressors.tcl), run on the routed
        database of run route-2: it fails, with setup -15.8 ps at SS and hold
-       -3.8 ps at FF against -9.8 and -1.8 ps without the wires; not yet
-       run after a leakage ECO, which has not been made
+       -3.8 ps at FF against -9.8 and -1.8 ps without the wires. The ECO on
+       the routed database now repairs against the same parasitics (run
+       close-1: setup -9.3 ps and hold -10.2 ps before it, met in its own
+       timing after it), but the check has not yet run on a closed close-1
+       database. The leakage ECO, tried on route-2's database, left it at
+       -15.8 ps and raised hold at FF to +2.4 ps
    * - S5
      - medium
      - Limiting the step to 4 shows only part of the crop when a window is
