@@ -43,7 +43,7 @@ KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 VIEWS = $(BUILD)/views
 
-.PHONY: cts global-route route eco finish views
+.PHONY: cts global-route route eco finish views timing-reports
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
@@ -84,25 +84,39 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256 | $(BUILD)/5_1_grt.odb $(ROUTE_MA
 	$(call run,$(ROUTER) flow/detail_route.tcl,5_2_route)
 
 # ECO on the routed database
-# Two sessions, one a mode: hold in the scan shift mode and the slow clock
-# leaves, then setup and hold in the functional mode and the detailed route of
-# the nets whose wires were destroyed. Setup is repaired to a margin, since
-# the nets that the repairs make have no extracted parasitics.
+# Three sessions: hold in the scan shift mode and the slow clock leaves; setup
+# and hold in the functional mode, which destroys the wires of every net that
+# the repairs changed; and the detailed route of those nets, with every other
+# net held as fixed shapes (eco_route.tcl). Setup is repaired to a margin,
+# since the nets that the repairs make have no extracted parasitics. The
+# functional session runs at the router's thread count, to which its result
+# is pinned.
 export ECO_SETUP_MARGIN := 10
 export ECO_HOLD_MARGIN := 5
 # worst clock pin slew at SS that a leaf may keep; sign-off's limit is 60 ps
 # at TT, and SS reads 4 to 9% more on the same pins
 export ECO_CLOCK_SLEW_PS := 55
 $(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
-	$(call stamp,flow/eco_parasitics.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(CLOCK_BUFFER) $(DETAIL_ROUTE_ITERATIONS) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
+	$(call stamp,flow/eco_parasitics.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
-$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(ROUTE_MALLOC)
+$(BUILD)/5_3_eco_unrouted.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(ROUTE_MALLOC)
 	$(call run,$(OPENROAD) flow/eco_parasitics.tcl,5_3_eco_parasitics)
 	$(call run,$(OPENROAD) flow/eco_shift.tcl,5_3_eco_shift)
 	$(call run,$(ROUTER) flow/eco_func.tcl,5_3_eco_func)
 
+# Passes of each held route. Violations against held wires cannot be mended
+# within it, and close-1's first held route stood at 94 violations after 7
+# passes, with 1.5 minutes a pass, and its eighth took 12 minutes for 29 of
+# them. The nets that they name are routed again in the next round instead.
+export ECO_ROUTE_ITERATIONS := 7
+$(STAMPS)/eco_route.sha256: $(STAMPS)/eco.sha256 FORCE
+	$(call stamp,flow/eco_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_ROUTE_ITERATIONS) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco_route.sha256 | $(BUILD)/5_3_eco_unrouted.odb $(ROUTE_MALLOC)
+	$(call run,$(ROUTER) flow/eco_route.tcl,5_3_eco_route)
+
 # fill, netlist and layout
-$(STAMPS)/finish.sha256: $(STAMPS)/eco.sha256 FORCE
+$(STAMPS)/finish.sha256: $(STAMPS)/eco_route.sha256 FORCE
 	$(call stamp,flow/finish.tcl $(KLAYOUT_LEFS) $(CELL_GDS),$(FILL_CELLS),$<)
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha256 | $(BUILD)/5_3_eco.odb
@@ -155,3 +169,15 @@ $(VIEWS)/wte_func_views.sdc: constraints/wte_func.sdc $(STAMPS)/views.sha256
 
 $(VIEWS)/wte_%.lib: $(STAMPS)/views.sha256 $(VIEWS)/wte_func_views.sdc | $(VIEWS_ODB)
 	$(call run,VIEWS_ODB=$(VIEWS_ODB) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,9_views_$*)
+
+# SS and FF timing reports of the hand-off database in both modes, on the
+# parasitics that the views extract at each corner
+REPORT_CORNERS := slow fast
+REPORT_MODES := func shift
+TIMING_REPORTS = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(BUILD)/reports/timing_$(mode)_$(corner).rpt))
+timing-reports: $(TIMING_REPORTS)
+
+$(BUILD)/reports/timing_%.rpt: flow/timing_report.tcl $(STAMPS)/views.sha256 | $(VIEWS)/wte_slow.lib $(VIEWS)/wte_fast.lib
+	@mkdir -p $(@D)
+	$(call run,VIEWS_ODB=$(VIEWS_ODB) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) flow/timing_report.tcl,9_timing_$*)

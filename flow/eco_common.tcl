@@ -1,21 +1,30 @@
 # procedures of the ECO sessions on the routed database
 
-# master, location and orientation of every instance
+# master, location, orientation and the nets of the pins of every instance
+proc eco_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets]
+}
+
 proc eco_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set snapshot [$inst getName] [eco_state $inst]
   }
   return $snapshot
 }
 
-# instances that are new, or have another master, place or orientation
+# instances that are new, or have another master, place, orientation or
+# connection
 proc eco_changed {before} {
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [eco_state $inst]} {
       lappend changed $inst
     }
   }
@@ -81,10 +90,30 @@ proc eco_neighbours {changed} {
   return [dict values $found]
 }
 
+# A pin moved to another net leaves the old net's wire on it, so the nets that
+# a changed cell had before are routed again too.
 proc eco_unroute {before} {
+  set block [ord::get_db_block]
   set changed [eco_changed $before]
   set nets {}
-  foreach inst [concat $changed [eco_neighbours $changed]] {
+  foreach inst $changed {
+    if {![dict exists $before [$inst getName]]} continue
+    foreach name [lindex [dict get $before [$inst getName]] end] {
+      set net [$block findNet $name]
+      if {$name eq "" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets $name $net
+    }
+  }
+  # only cells that are new or moved, or have another master, can take a
+  # neighbour's pin access
+  set placed {}
+  foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 3] ne [lrange [eco_state $inst] 0 3]} {
+      lappend placed $inst
+    }
+  }
+  foreach inst [concat $changed [eco_neighbours $placed]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -148,41 +177,6 @@ proc eco_unrouted {} {
     if {[$net getWire] eq "NULL"} { incr count }
   }
   return $count
-}
-
-# The router can stop on a pin that has no access point left (DRT-1231), on
-# a net that was not touched but whose neighbours moved. That net's wires are
-# destroyed too, and the route is run again. The pin is named only in the
-# router's message, so the messages are captured.
-proc eco_detailed_route {report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 5 || ![llength $pins]} {
-      error $message
-    }
-    set nets {}
-    foreach {line pin_name} $pins {
-      set iterm [$block findITerm $pin_name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 on $pin_name, which names no connected pin"
-      }
-      dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-    foreach net [dict values $nets] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: route stopped on a pin without access, nets unrouted again: [dict keys $nets]"
-  }
 }
 
 # useful skew

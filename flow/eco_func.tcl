@@ -1,5 +1,5 @@
-# ECO on the routed database, second session: the functional mode, then the
-# detailed route of every net that either session changed
+# ECO on the routed database, second session: the functional mode; the wires
+# of every net that either session changed are destroyed
 # The parasitics are those of the routed wires with the reserved tracks
 # filled; nets made or changed since have estimates, and the margins cover
 # them.
@@ -35,10 +35,6 @@ eco_unroute $before
 global_connect
 check_supplies
 
-# detailed route of the nets without wires, and of any violation near them
-set unrouted [eco_unrouted]
-puts "eco: $unrouted nets without wires"
-if {$unrouted} {
-  eco_detailed_route $build/reports/5_3_eco_drc.rpt
-}
-write_db $build/5_3_eco.odb
+# The nets without wires are routed in a session of their own (eco_route.tcl).
+puts "eco: [eco_unrouted] nets without wires"
+write_db $build/5_3_eco_unrouted.odb

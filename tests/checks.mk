@@ -31,22 +31,27 @@ SIGNOFF_CHECKS = four-state "scan-shift SCAN_SHIFT_ODB=$(BUILD)/final.odb" utili
   $(foreach stage,$(VT_MIX_STAGES),"vt-mix VT_MIX_ODB=$(BUILD)/$(stage).odb")
 SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 
-# The sign-off run goes on in the background beside the project's own
-# checks. Only the line of the sub-makes carries $(MAKE), so that a dry run
-# (make -n) starts neither the sign-off run nor a check.
-SIGNOFF_RC = $(BUILD)/signoff_run.rc
-signoff: finish
-	@rm -f $(SIGNOFF_FAILED) $(SIGNOFF_RC)
+# The sign-off runs of the closed database and of the leakage-recovery ECO go
+# on in the background beside the project's own checks. Only the line of the
+# sub-makes carries $(MAKE), so that a dry run (make -n) starts neither a
+# sign-off run nor a check.
+SIGNOFF_CONFIGS = wte wte_eco
+signoff: finish leakage
+	@rm -f $(SIGNOFF_FAILED) $(foreach config,$(SIGNOFF_CONFIGS),$(BUILD)/signoff_$(config).rc)
 	@mkdir -p $(LOGS)
-	@{ signoff run signoff/wte.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_RC); } \
-	  > $(LOGS)/signoff_run.log 2>&1 &
-	@for check in $(SIGNOFF_CHECKS); do \
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  { signoff run signoff/$$config.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	    echo $$? > $(BUILD)/signoff_$$config.rc; } > $(LOGS)/signoff_$$config.log 2>&1 & \
+	done
+	@for check in $(SIGNOFF_CHECKS) leakage-checks; do \
 	  echo "=== make $$check"; \
 	  $(MAKE) --no-print-directory $$check || echo "make $$check" >> $(SIGNOFF_FAILED); \
 	done
-	@while [ ! -s $(SIGNOFF_RC) ]; do sleep 10; done
-	@tail -60 $(LOGS)/signoff_run.log
-	@if [ "$$(cat $(SIGNOFF_RC))" != 0 ] || ! grep -q '^SIGNOFF PASS' $(LOGS)/signoff_run.log; then \
-	  echo "signoff run: not SIGNOFF PASS" >> $(SIGNOFF_FAILED); fi
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  while [ ! -s $(BUILD)/signoff_$$config.rc ]; do sleep 10; done; \
+	  echo "=== signoff run signoff/$$config.toml"; tail -60 $(LOGS)/signoff_$$config.log; \
+	  if [ "$$(cat $(BUILD)/signoff_$$config.rc)" != 0 ] || ! grep -q '^SIGNOFF PASS' $(LOGS)/signoff_$$config.log; then \
+	    echo "signoff run signoff/$$config.toml: not SIGNOFF PASS" >> $(SIGNOFF_FAILED); fi; \
+	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff passed"

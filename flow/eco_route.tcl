@@ -1,0 +1,162 @@
+# ECO on the routed database, third session: the detailed route of the nets
+# whose wires the repairs destroyed.
+#
+# Held route. Given the whole database, the detailed router routes every net
+# of the die again in its first pass, even where the wires are clean: close-1's
+# ECO took 37 minutes and left 13,955 violations after that pass, for 1,064
+# nets without wires. Every net that keeps its wires is therefore held: it is
+# made special, and its wires are copied as special wires, which the router
+# keeps as fixed shapes. The router then routes only the nets without wires.
+# Afterwards the copies are removed and the held nets are ordinary again.
+# Their own wires and their global route guides, which the router reads as
+# unconnected on a special net (DRT-0218), are kept aside and put back.
+source flow/common.tcl
+source flow/eco_common.tcl
+set build $::env(BUILD)
+read_db $build/5_3_eco_unrouted.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+proc eco_hold_net {net} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes 0
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        # a via's origin is the path's point
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set ::eco_guides([$net getName]) $guides
+  $net clearGuides
+  $net setSpecial
+  set ::eco_held([$net getName]) $net
+  # The router drops the ordinary wire of a special net, so the wire is kept
+  # apart from its net until the route is done.
+  set wire [$net getWire]
+  $wire detach
+  set ::eco_wires([$net getName]) $wire
+  return $shapes
+}
+
+proc eco_release_net {net} {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  foreach guide $::eco_guides([$net getName]) {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $connected
+  }
+  $::eco_wires([$net getName]) attach $net
+  unset ::eco_guides([$net getName])
+  unset ::eco_held([$net getName])
+  unset ::eco_wires([$net getName])
+}
+
+# The router can stop on a pin that has no access point (DRT-1231), where a
+# held wire of a neighbour covers what the pin needs. The nets of that cell
+# and of the cells that touch it are then released, their wires destroyed,
+# and the route run again. The pin is named only in the router's message, so
+# the messages are captured.
+proc eco_detailed_route {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    # The router stops with a segmentation fault as it writes the new access
+    # points over those of the first route, so the old ones are removed.
+    foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 5 || ![llength $pins]} {
+      error $message
+    }
+    set cells {}
+    foreach {line pin_name} $pins {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        error "DRT-1231 on $pin_name, which names no pin"
+      }
+      lappend cells [$iterm getInst]
+    }
+    set released {}
+    foreach inst [concat $cells [eco_neighbours $cells]] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![info exists ::eco_held([$net getName])]} continue
+        eco_release_net $net
+        odb::dbWire_destroy [$net getWire]
+        lappend released [$net getName]
+      }
+    }
+    puts "eco: route stopped on a pin without access, nets released and unrouted: $released"
+  }
+}
+
+# Violations that the router leaves against a held wire can only be mended by
+# moving that wire, so every net that the report names is routed again in the
+# next round, with every other net held.
+proc eco_violation_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
+set report $build/reports/5_3_eco_drc.rpt
+for {set round 1} {[set unrouted [eco_unrouted]]} {incr round} {
+  if {$round > 4} {
+    error "eco: $unrouted nets still without wires after [expr {$round - 1}] rounds"
+  }
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    incr shapes [eco_hold_net $net]
+  }
+  puts "eco: round $round, $unrouted nets without wires, [array size ::eco_held] routed nets held,\
+    $shapes shapes copied as special wires"
+  eco_detailed_route $report
+  foreach net [array names ::eco_held] { eco_release_net $::eco_held($net) }
+  set violated [eco_violation_nets $report]
+  puts "eco: round $round left violations on [llength $violated] nets"
+  foreach net $violated {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+write_db $build/5_3_eco.odb

@@ -1,0 +1,32 @@
+# timing report of the hand-off database, one mode and one corner a session,
+# on the parasitics that the views extracted at that corner
+source flow/common.tcl
+set build $::env(BUILD)
+set corner $::env(REPORT_CORNER)
+set mode $::env(REPORT_MODE)
+read_db $::env(VIEWS_ODB)
+set ::clock_tree_built 1
+load_timing [list $corner] constraints/wte_$mode.sdc
+# The functional mode holds scan_en low, as sign-off's does; the shift mode
+# leaves it free, as its constraints say.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+read_spef $build/views/wte_$corner.spef
+
+file mkdir $build/reports
+set report $build/reports/timing_${mode}_${corner}.rpt
+set out [open $report w]
+puts $out "timing of $::env(VIEWS_ODB), mode $mode, corner $corner, parasitics $build/views/wte_$corner.spef"
+foreach {side name} {max setup min hold} {
+  puts $out [format "%s: wns %.1f ps, tns %.1f ps, failing endpoints %d" $name \
+    [expr {min(0, [sta::worst_slack_cmd $side]) * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd $side] * 1e12}] \
+    [sta::endpoint_violation_count $side]]
+}
+close $out
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 >> $report
+}
+puts [exec head -3 $report]
