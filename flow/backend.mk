@@ -170,14 +170,14 @@ $(VIEWS)/wte_func_views.sdc: constraints/wte_func.sdc $(STAMPS)/views.sha256
 $(VIEWS)/wte_%.lib: $(STAMPS)/views.sha256 $(VIEWS)/wte_func_views.sdc | $(VIEWS_ODB)
 	$(call run,VIEWS_ODB=$(VIEWS_ODB) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,9_views_$*)
 
-# SS and FF timing reports of the hand-off database in both modes, on the
+# SS, TT and FF timing reports of the hand-off database in both modes, on the
 # parasitics that the views extract at each corner
-REPORT_CORNERS := slow fast
+REPORT_CORNERS := slow typical fast
 REPORT_MODES := func shift
 TIMING_REPORTS = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(BUILD)/reports/timing_$(mode)_$(corner).rpt))
 timing-reports: $(TIMING_REPORTS)
 
-$(BUILD)/reports/timing_%.rpt: flow/timing_report.tcl $(STAMPS)/views.sha256 | $(VIEWS)/wte_slow.lib $(VIEWS)/wte_fast.lib
+$(BUILD)/reports/timing_%.rpt: flow/timing_report.tcl $(STAMPS)/views.sha256 | $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wte_$(corner).lib)
 	@mkdir -p $(@D)
 	$(call run,VIEWS_ODB=$(VIEWS_ODB) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) flow/timing_report.tcl,9_timing_$*)

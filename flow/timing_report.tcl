@@ -24,6 +24,22 @@ foreach {side name} {max setup min hold} {
     [expr {[sta::total_negative_slack_cmd $side] * 1e12}] \
     [sta::endpoint_violation_count $side]]
 }
+
+# clock insertion at the register and macro clock pins, from the clock pin
+foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  foreach clock [get_property $pin clocks] {
+    lappend arrivals([get_property $clock name]) $arrival
+  }
+}
+foreach clock [lsort [array names arrivals]] {
+  set values [lsort -real $arrivals($clock)]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  puts $out [format "%s latency: mean %.1f ps, min %.1f ps, max %.1f ps over %d clock pins" $clock \
+    [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end] [llength $values]]
+}
 close $out
 foreach side {max min} {
   report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded \
