@@ -13,7 +13,14 @@
 source flow/common.tcl
 source flow/eco_common.tcl
 set build $::env(BUILD)
-read_db $build/5_3_eco_unrouted.odb
+# A route can go on from the database that an earlier run wrote after a
+# round (ECO_ROUTE_ROUND, the round to start with).
+set first_round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 1}]
+if {$first_round > 1} {
+  read_db $build/5_3_eco_round[expr {$first_round - 1}].odb
+} else {
+  read_db $build/5_3_eco_unrouted.odb
+}
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
@@ -95,7 +102,8 @@ proc eco_detailed_route {report} {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 5 || ![llength $pins]} {
+    set unconnected [regexp -all -inline {Guide is not connected to design for net (\S+)} $log]
+    if {$attempt == 5 || (![llength $pins] && ![llength $unconnected])} {
       error $message
     }
     set cells {}
@@ -105,6 +113,16 @@ proc eco_detailed_route {report} {
         error "DRT-1231 on $pin_name, which names no pin"
       }
       lappend cells [$iterm getInst]
+    }
+    # A net whose guides reach its pins can still fail to connect them
+    # (DRT-0218) where held wires cover the pins' access, so the nets around
+    # its cells are released too.
+    foreach {line net_name} $unconnected {
+      set net [$block findNet [string trimright $net_name .]]
+      if {$net eq "NULL"} {
+        error "DRT-0218 on $net_name, which names no net"
+      }
+      foreach iterm [$net getITerms] { lappend cells [$iterm getInst] }
     }
     set released {}
     foreach inst [concat $cells [eco_neighbours $cells]] {
@@ -116,7 +134,7 @@ proc eco_detailed_route {report} {
         lappend released [$net getName]
       }
     }
-    puts "eco: route stopped on a pin without access, nets released and unrouted: $released"
+    puts "eco: route stopped on a pin without access or an unconnected guide, nets released and unrouted: $released"
   }
 }
 
@@ -139,8 +157,96 @@ proc eco_violation_nets {report} {
   return [dict values $nets]
 }
 
-set report $build/reports/5_3_eco_drc.rpt
-for {set round 1} {[set unrouted [eco_unrouted]]} {incr round} {
+# A net routed again after a round gets one guide on each routing layer over
+# the box of its pins and 2 um around, since the global route's guides of
+# some of these nets no longer reach all their pins (DRT-0218).
+proc eco_box_guides {net} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set x0 [$die xMax]; set y0 [$die yMax]; set x1 [$die xMin]; set y1 [$die yMin]
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set box [odb::Rect]
+  $box init [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
+    [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]
+  $net clearGuides
+  set tech [ord::get_db_tech]
+  set layers {M1 M2 M3 M4 M5 M6 M7}
+  for {set index 0} {$index < [llength $layers]} {incr index} {
+    set layer [$tech findLayer [lindex $layers $index]]
+    set above [$tech findLayer [lindex $layers [expr {min($index + 1, [llength $layers] - 1)}]]]
+    set guide [odb::dbGuide_create $net $layer $above $box 0]
+    $guide setIsConnectedToTerm [expr {$index == 0}]
+  }
+}
+
+# boxes of the violations in the router's report, in database units
+proc eco_violation_boxes {report} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line match x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+# Held wires around a violation leave the nets in it no other way: close-1's
+# second round, with only the named nets free, went from 2,863 to 687
+# violations in five passes. Every net on a cell within 3 um of a violation
+# is therefore routed again in the next round as well, on its own guides.
+proc eco_nets_near {boxes} {
+  set block [ord::get_db_block]
+  set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$cell xMax] < $x0 - $margin || [$cell xMin] > $x1 + $margin ||
+          [$cell yMax] < $y0 - $margin || [$cell yMin] > $y1 + $margin} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+      }
+      break
+    }
+  }
+  return [dict values $nets]
+}
+
+proc eco_next_round {report} {
+  set violated [eco_violation_nets $report]
+  set near [eco_nets_near [eco_violation_boxes $report]]
+  puts "eco: violations on [llength $violated] nets, [llength $near] nets on cells beside them"
+  foreach net $near {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  foreach net $violated {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    eco_box_guides $net
+  }
+}
+
+if {$first_round > 1} {
+  eco_next_round $build/reports/5_3_eco_drc_round[expr {$first_round - 1}].rpt
+}
+for {set round $first_round} {[set unrouted [eco_unrouted]]} {incr round} {
   if {$round > 4} {
     error "eco: $unrouted nets still without wires after [expr {$round - 1}] rounds"
   }
@@ -151,12 +257,11 @@ for {set round 1} {[set unrouted [eco_unrouted]]} {incr round} {
   }
   puts "eco: round $round, $unrouted nets without wires, [array size ::eco_held] routed nets held,\
     $shapes shapes copied as special wires"
+  set report $build/reports/5_3_eco_drc_round$round.rpt
   eco_detailed_route $report
   foreach net [array names ::eco_held] { eco_release_net $::eco_held($net) }
-  set violated [eco_violation_nets $report]
-  puts "eco: round $round left violations on [llength $violated] nets"
-  foreach net $violated {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
+  file copy -force $report $build/reports/5_3_eco_drc.rpt
+  eco_next_round $report
+  write_db $build/5_3_eco_round$round.odb
 }
 write_db $build/5_3_eco.odb
