@@ -153,17 +153,81 @@ start again with the second route of the session: the first stopped at
 13,955 (37 min, peak 35.4 GB), so the markers of the stopped route appear
 to carry over. Its second pass stood at 20% after 8 minutes.
 
+ECO route with held nets
+------------------------
+
+The router does not route only what lacks wires: on the routed die its
+first pass visits every clip and rips up and routes again whatever it finds
+there, which made each ECO route as long as a full one. The route of the
+ECO is now a stage of its own (``flow/eco_route.tcl``). Every net that keeps
+its wires is made special for the route, and its wires are copied as
+special wires, which the router keeps as fixed shapes. Its own wire is
+detached from the net and its global route guides are kept aside, and both
+are put back after the route. Three faults of the router had to be worked
+round on the way, each seen once on this database:
+
+* a special net's guides stop the router as unconnected (DRT-0218), so the
+  held nets' guides are removed during the route;
+* the router ends with a segmentation fault in
+  ``updateDbAccessPoints`` when it writes its access points over those of the
+  first route; a test route of 23 unrouted nets on the routed database
+  crashed with the old access points kept and ended cleanly with them
+  removed;
+* the router drops the ordinary wire of a special net (the same test left
+  118,085 nets without wires), so the wires are detached from their nets for
+  the route and attached again afterwards.
+
+The held route also showed why the ECO's earlier routes stopped on the scan
+enable pins of register file flops (DRT-1231). Splitting a slow clock leaf
+moves registers' clock pins to a new net, but the old leaf kept its wire on
+them, because the ECO only unrouted the nets of cells that were new, moved or
+resized. The ECO now records the nets of every cell's pins as well, and
+unroutes the nets that a cell had before a change as well as those it has
+after. With that, the shift session changed 107 cells and unrouted 659 nets,
+the functional session 108 cells and 797 nets, and the route started with
+1,311 nets without wires.
+
+The router cannot mend a violation against a held wire, so each held route
+stops after 7 passes, and the nets that the violations name are routed
+again in the next round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets without wires
+     - violations after each pass
+   * - 1
+     - 1,311
+     - 3,986, 881, 823, 293, 211, 149, 109, 104 (35 min on 12 threads, peak
+       19 GB)
+   * - 2, the 60 named nets alone
+     - 60
+     - 2,863, 948, 777, 731, 687 (stopped)
+   * - 2, with the nets of every cell within 3 um of a violation
+     - 2,020
+     - 5,984, 1,392, about 1,130 (not finished)
+
+Round 1's 104 violations were all in the register file's clock wiring
+(x = 110 to 140 um, y = 140 to 150 um), between the clock nets of its word
+and working gates, which carry double-spacing rules, their neighbours and
+``VSS``. With the 60 nets that they named free, the other held wires there
+left them no way, and the count stalled above 600. Freeing every net on a
+cell within 3 um of a violation gave the router room but more to route in
+the same crowded window, and its passes slowed to about 10 minutes. The
+second round had not ended when the session stopped, so close-1 still has no
+ECO database.
+
 Not finished
 ------------
 
-The ECO's second route of that session had not ended when the run was
-stopped. No ECO database, final
-database, GDS or sign-off run of close-1 exists, and
+No ECO database, final database, GDS or sign-off run of close-1 exists, and
 ``runs/signoff.csv`` and ``signoff/pending`` still hold route-2's run. The
-ECO stage is as committed, and ``make signoff`` rebuilds it from the routed
-database. The ECO's detailed route over the whole die is the bottleneck:
-every stop on a pin without access costs a first pass over all clips, and
-the passes after it start from the carried-over violations.
+ECO can go on from the database of its first round
+(``ECO_ROUTE_ROUND=2``). The crowding comes from the ECO's own changes in
+the register file: the shift session split 11 slow word clock leaves there,
+so a clock tree that already mends those leaves would leave the ECO little to
+route in that window.
 
 .. list-table::
    :header-rows: 1

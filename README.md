@@ -20,10 +20,12 @@ setup and hold are repaired to margins derived in the specification, and an
 ECO on the routed database times every path with the reserved M7 tracks
 filled (runs/close-1.rst). Its detailed route ended with no violation, and
 the ECO met setup and hold in both modes at SS and FF in its own timing with
-the tracks filled. The ECO's detailed route of the changed nets and the full
-sign-off run of close-1 had not finished when this was written, so the
-figures below are still those of run route-2, whose `signoff run`, recorded
-in `runs/signoff.csv`, ended SIGNOFF OPEN on slack and clock slew.
+the tracks filled. The ECO's route of the nets it changed, now done with
+every other net held as fixed shapes, had not converged when this was
+written (second round, about 1,100 violations in the register file's clock
+wiring), so close-1 has no final database or sign-off run, and the figures
+below are still those of run route-2, whose `signoff run`, recorded in
+`runs/signoff.csv`, ended SIGNOFF OPEN on slack and clock slew.
 
 ## Targets and results
 
@@ -86,12 +88,16 @@ closure margins). The detailed router runs with jemalloc and peaked at
 32.8 GB instead of 38.4 GB (runs/drt-memory.rst). The ECO on the routed
 database (`make eco`) times every path with the reserved M7 tracks filled,
 mends slow clock leaves, repairs setup with sizing and one clock buffer of
-useful skew where sizing stops, repairs hold, and routes the changed nets
-and their neighbours' again; the finish stage reads its database. On
-close-1 it met setup and hold in its own timing, but its detailed route over
-the whole die stopped on pins without access points (DRT-1231) and had not
-ended when the run was stopped, so close-1 has no final database and
-no sign-off run yet.
+useful skew where sizing stops, repairs hold, and unroutes the nets it
+changed (with those a moved pin had before, and those of the cells beside a
+new or moved one). On close-1 it met setup and hold in its own timing. Its
+detailed route is a stage of its own that holds every other net as fixed
+special wires, because the router otherwise routes the whole die again; a
+round stops after 7 passes, and the nets around each violation left are
+routed again in the next round. The first round routed 1,311 nets and left
+104 violations, all in the register file's clock wiring; the second round,
+with 2,020 nets free, stood at about 1,100 after three passes when this was
+written. The finish stage reads the ECO's database.
 
 The leakage-recovery ECO (`make leakage`, `signoff/wte_eco.toml`) and the
 hand-off views (`make views`) exist. The leakage ECO was tried on route-2's
@@ -138,10 +144,11 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | `make ci-early` | `signoff run --early` on the placed database |
 | `make ci-floorplan` | the floorplan and scan target check |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, fill and GDS |
-| `make eco` | ECO on the routed database in both modes, timed with the reserved M7 tracks filled, and the detailed route of the nets it changed |
-| `make signoff` | every stage through the GDS, then the full `signoff run` beside the project's own checks; fails unless SIGNOFF PASS and every check passes |
+| `make eco` | ECO on the routed database in both modes, timed with the reserved M7 tracks filled, and the detailed route of the nets it changed with every other net held |
+| `make signoff` | every stage through the GDS and the leakage-recovery ECO, then the full `signoff run` of both configurations beside the project's own checks; fails unless both end SIGNOFF PASS and every check passes |
 | `make leakage`, `make leakage-checks` | the leakage-recovery ECO on the closed database, its GDS, and its Vt mix and reserved-track timing |
 | `make views` | hand-off views of the leakage ECO's database: Liberty at SS, TT and FF, SPEF, abstract LEF, GDS, netlist and SDC |
+| `make timing-reports` | SS, TT and FF timing reports of the leakage ECO's database in both modes, with each clock's insertion |
 | `make bench-layers3` | the twelve bench runs at `LAYERS = 3` (outside CI) |
 | `make four-state` | the four-state simulation of the RTL |
 | `make scan-shift` | the scan shift simulation through every chain |
