@@ -162,6 +162,17 @@ that changed the design.
      -
      -
 
+   * - close-1 (ECO route, nets held)
+     - 28bc0b8
+     - ECO detailed route, round 2 of at most 4 (not finished)
+     -
+     -
+     -
+     -
+     - 78 (router, after six passes)
+     -
+     -
+
 Records
 -------
 

@@ -206,17 +206,18 @@ again in the next round.
      - 2,863, 948, 777, 731, 687 (stopped)
    * - 2, with the nets of every cell within 3 um of a violation
      - 2,020
-     - 5,984, 1,392, about 1,130 (not finished)
+     - 5,984, 1,392, 1,133, 287, 168, 78 (the router's guide-tiles pass was
+       running when the session stopped)
 
 Round 1's 104 violations were all in the register file's clock wiring
 (x = 110 to 140 um, y = 140 to 150 um), between the clock nets of its word
 and working gates, which carry double-spacing rules, their neighbours and
 ``VSS``. With the 60 nets that they named free, the other held wires there
 left them no way, and the count stalled above 600. Freeing every net on a
-cell within 3 um of a violation gave the router room but more to route in
-the same crowded window, and its passes slowed to about 10 minutes. The
-second round had not ended when the session stopped, so close-1 still has no
-ECO database.
+cell within 3 um of a violation gave the router room, and the count fell to
+78 after six passes, but with more to route in the same crowded window its
+passes took up to 11 minutes. The second round had not ended when the
+session stopped, so close-1 still has no ECO database.
 
 Not finished
 ------------

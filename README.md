@@ -22,8 +22,8 @@ filled (runs/close-1.rst). Its detailed route ended with no violation, and
 the ECO met setup and hold in both modes at SS and FF in its own timing with
 the tracks filled. The ECO's route of the nets it changed, now done with
 every other net held as fixed shapes, had not converged when this was
-written (second round, about 1,100 violations in the register file's clock
-wiring), so close-1 has no final database or sign-off run, and the figures
+written (second round, 78 violations after six passes, in the register
+file's clock wiring), so close-1 has no final database or sign-off run, and the figures
 below are still those of run route-2, whose `signoff run`, recorded in
 `runs/signoff.csv`, ended SIGNOFF OPEN on slack and clock slew.
 
@@ -96,8 +96,7 @@ special wires, because the router otherwise routes the whole die again; a
 round stops after 7 passes, and the nets around each violation left are
 routed again in the next round. The first round routed 1,311 nets and left
 104 violations, all in the register file's clock wiring; the second round,
-with 2,020 nets free, stood at about 1,100 after three passes when this was
-written. The finish stage reads the ECO's database.
+with 2,020 nets free, stood at 78 after six passes when this was written. The finish stage reads the ECO's database.
 
 The leakage-recovery ECO (`make leakage`, `signoff/wte_eco.toml`) and the
 hand-off views (`make views`) exist. The leakage ECO was tried on route-2's
