@@ -10,6 +10,23 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# names
+# The clock tree stage names each reg_clk delay stage and its output net
+# alike (reg_clk_delay_N). Verilog keeps cells and nets in one name space,
+# so Yosys stops on the netlist ("Cannot add cell"). Every net that shares
+# its name with a cell gets the suffix _net; no constraint names these nets.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] eq "NULL"} continue
+  set name "[$net getName]_net"
+  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+    error "finish: no free name for net [$net getName]"
+  }
+  $net rename $name
+  incr renamed
+}
+puts "finish: $renamed nets renamed that shared a cell's name"
+
 # database, DEF and netlist
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
