@@ -17,6 +17,15 @@ eco_report "func routed" {slow fast} 0
 set before [eco_snapshot]
 eco_start_routing
 
+# Slew and capacitance to the Liberty limits, with a margin (ECO_SLEW_MARGIN
+# percent). close-1's first sign-off run found one net of 82 loads behind a
+# BUFx10 at 346 ps at SS and 367 ps at FF against 320 ps, which the global
+# route's estimates had kept under the limit; these parasitics read 346.7 ps
+# on it. The fast corner reads up to 6% more slew than the slow one, which
+# the margin covers.
+puts "eco func routed: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
 # Setup is repaired with scan_en held low, hold with it free, as at global
 # route. Buffers are neither removed nor their pins swapped, since that would
 # change nets without changing a cell.
@@ -28,6 +37,7 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
 set_dont_use [get_lib_cells */HB*]
 eco_report "func repaired" {slow fast} 0
+puts "eco func repaired: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
 eco_legalize $before
 eco_end_routing $build/reports/5_3_eco_func_congestion.rpt
