@@ -9,6 +9,9 @@ export LEAKAGE_HOLD_MARGIN := 5
 # Cells with more setup slack than this (ps) are swapped together first,
 # which saves most of the single tries.
 export LEAKAGE_BULK_SLACK := 150
+# slew that a pin driven by a swapped cell may reach at SS or FF (ps); every
+# ASAP7 pin's Liberty limit is 320 ps
+export LEAKAGE_MAX_SLEW_PS := 310
 LEAKAGE_THREADS := 4
 LEAKAGE_OPENROAD = openroad -no_init -threads $(LEAKAGE_THREADS) -exit
 LEAKAGE_SCRIPTS = flow/leakage_common.tcl flow/leakage_select.tcl flow/leakage_check.tcl flow/leakage_apply.tcl \
@@ -21,7 +24,7 @@ LEAKAGE_RVT_MIN_PERCENT := 30
 leakage: $(LEAKAGE)/final.gds $(LEAKAGE)/final.png
 
 $(STAMPS)/leakage.sha256: $(STAMPS)/finish.sha256 FORCE
-	$(call stamp,$(LEAKAGE_SCRIPTS) $(TIMING_INPUTS) constraints/wte_shift.sdc,$(LEAKAGE_SETUP_MARGIN) $(LEAKAGE_HOLD_MARGIN) $(LEAKAGE_BULK_SLACK) $(LEAKAGE_THREADS),$<)
+	$(call stamp,$(LEAKAGE_SCRIPTS) $(TIMING_INPUTS) constraints/wte_shift.sdc,$(LEAKAGE_SETUP_MARGIN) $(LEAKAGE_HOLD_MARGIN) $(LEAKAGE_BULK_SLACK) $(LEAKAGE_MAX_SLEW_PS) $(LEAKAGE_THREADS),$<)
 
 # Swaps are chosen in the functional mode at the slow corner, then undone
 # where they fail at either corner in the functional and the shift mode.
