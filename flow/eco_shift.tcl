@@ -33,6 +33,62 @@ eco_report "shift repaired" {slow fast}
 # SRAM. Leaves whose pins are still slow are mended here.
 mend_clock_leaves eco $::env(ECO_CLOCK_SLEW_PS) 20 1000
 
+# registers on branch nets
+# The tree builder left a few registers on clock nets that also feed
+# buffers or clock gates, which the leaf mending above does not visit.
+# close-1's first sign-off run found one of them, u_fetch_space.room[0] on
+# clknet_1_0_0_core_clk_regs, at 60.6 ps at TT against 60 ps (77.0 ps at SS).
+# Each such register whose pin is slow gets a clock buffer of its own,
+# placed at the register and fed from the branch.
+proc mend_clock_branches {prefix slew_limit_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_BUFFER)]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set clocked {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        if {[$iterm isClocked]} { lappend clocked $iterm } else { incr other }
+      }
+    }
+    if {$driver eq "" || $other == 0 || $clocked eq ""} continue
+    set slow {}
+    foreach iterm $clocked {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {[get_property $pin slew_max] * 1.0}]
+      if {$slew > $slew_limit_ps} {
+        lappend slow $iterm
+        puts [format "clock branch %s: %s at %.1f ps" [$net getName] [[$iterm getInst] getName] $slew]
+      }
+    }
+    if {$slow eq ""} continue
+    incr count
+    set name "${prefix}_branch_$count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffer_net [odb::dbNet_create $block "${name}_net"]
+    $buffer_net setSigType CLOCK
+    set marked [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $slow {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    foreach object [list $net $buffer_net] { $object setDoNotTouch $marked }
+    lassign [sink_centre $slow] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "$count clock buffers added for registers on branch nets"
+}
+mend_clock_branches eco $::env(ECO_CLOCK_SLEW_PS)
+
 eco_legalize $before
 eco_end_routing $build/reports/5_3_eco_shift_congestion.rpt
 eco_unroute $before
