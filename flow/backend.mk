@@ -96,10 +96,12 @@ export ECO_HOLD_MARGIN := 5
 # worst clock pin slew at SS that a leaf may keep; sign-off's limit is 60 ps
 # at TT, and SS reads 4 to 9% more on the same pins
 export ECO_CLOCK_SLEW_PS := 55
-# margin to the Liberty slew and capacitance limits, percent
-export ECO_SLEW_MARGIN := 10
+# slew that a data pin may reach at SS or FF after the ECO (ps): every ASAP7
+# pin's Liberty limit is 320 ps, and FF read 6% more than SS on close-1's
+# worst net
+export ECO_MAX_SLEW_PS := 290
 $(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
-	$(call stamp,flow/eco_parasitics.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_SLEW_MARGIN) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
+	$(call stamp,flow/eco_parasitics.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_MAX_SLEW_PS) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
 $(BUILD)/5_3_eco_unrouted.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(ROUTE_MALLOC)
 	$(call run,$(OPENROAD) flow/eco_parasitics.tcl,5_3_eco_parasitics)

@@ -276,3 +276,86 @@ proc eco_useful_skew {margin_ps} {
   }
   puts "eco: $delayed clock leaves delayed by one buffer"
 }
+
+# pins over their slew limit, from the parasitics read
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Each net with a load pin over its slew limit gets a copy of its driver,
+# fed from the driver's own input nets, which takes the half of the loads on
+# the far side of their longer spread and stands at their centre. The
+# driver moves to the centre of the half it keeps.
+proc eco_split_slow_nets {prefix} {
+  set block [ord::get_db_block]
+  set violators [eco_slew_violators]
+  puts "eco: [llength $violators] pins over their slew limit"
+  set nets {}
+  foreach name $violators {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    dict set nets [$net getName] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    # A port's net keeps its one driver (on close-1, pixel_tdata[30], a
+    # constant, read 290 to 320 ps), and a single load cannot be split.
+    if {$driver eq "" || [llength [$net getBTerms]] || [llength $loads] < 2} {
+      puts "eco: net $name is over the margin but drives a port or one load, not split"
+      continue
+    }
+    set inst [$driver getInst]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set order [lsort -integer -index 0 [lmap iterm $loads {
+      list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+    }]]
+    set half [expr {[llength $order] / 2}]
+    set first [lmap pair [lrange $order 0 [expr {$half - 1}]] { lindex $pair 1 }]
+    set second [lmap pair [lrange $order $half end] { lindex $pair 1 }]
+    incr count
+    set copy_name "${prefix}_split_$count"
+    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+    set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [sink_centre $second] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lassign [sink_centre $first] x y
+    $inst setLocation $x $y
+    puts [format "eco: net %s (%s, %d loads over %.1f um) split, %d loads to %s" $name \
+      [[$inst getMaster] getName] [llength $loads] \
+      [expr {double($width + $height) / [$block getDbUnitsPerMicron]}] [llength $second] $copy_name]
+  }
+  puts "eco: $count nets split for slew"
+}

@@ -17,14 +17,16 @@ eco_report "func routed" {slow fast} 0
 set before [eco_snapshot]
 eco_start_routing
 
-# Slew and capacitance to the Liberty limits, with a margin (ECO_SLEW_MARGIN
-# percent). close-1's first sign-off run found one net of 82 loads behind a
-# BUFx10 at 346 ps at SS and 367 ps at FF against 320 ps, which the global
-# route's estimates had kept under the limit; these parasitics read 346.7 ps
-# on it. The fast corner reads up to 6% more slew than the slow one, which
-# the margin covers.
-puts "eco func routed: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+# Slew to the Liberty limits, with a margin (ECO_MAX_SLEW_PS). close-1's
+# first sign-off run found one net of 82 loads behind a BUFx10 at 346 ps at
+# SS and 367 ps at FF against 320 ps, which the global route's estimates had
+# kept under the limit; these parasitics read 346.7 ps on it. repair_design
+# judges its own estimates instead of these parasitics: on close-1 it
+# buffered 7 other nets and left this one. Each net with a pin over the
+# margin is therefore split here: a copy of its driver, fed from the same
+# nets, takes the half of its loads on the far side of their longer spread.
+set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
+eco_split_slow_nets eco
 
 # Setup is repaired with scan_en held low, hold with it free, as at global
 # route. Buffers are neither removed nor their pins swapped, since that would
@@ -37,7 +39,7 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
 set_dont_use [get_lib_cells */HB*]
 eco_report "func repaired" {slow fast} 0
-puts "eco func repaired: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+puts "eco func repaired: [llength [eco_slew_violators]] pins over $::env(ECO_MAX_SLEW_PS) ps"
 
 eco_legalize $before
 eco_end_routing $build/reports/5_3_eco_func_congestion.rpt

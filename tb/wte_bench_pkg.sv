@@ -197,7 +197,11 @@ package wte_bench_pkg;
     endfunction
 
     function void display_edge();
-      if (checks_on) begin
+      // The pixel port takes its reset one stage behind the reset replicas, so
+      // the edge right after core_rst_n falls may still hand over a pixel of
+      // the state before it (from power-up, whatever the simulator gave).
+      // Pixels are judged once the reset has acted, as core_port_checks does.
+      if (checks_on && (vif.core_rst_n || core_fall_edges >= 2)) begin
         if (vif.core_rst_n && core_rise_edges > 0 && held_valid &&
             !(pixel_tvalid_s && {pixel_tuser_s, pixel_tlast_s, pixel_tdata_s} == held_pixel))
           fail($sformatf("pixel changed or withdrawn before it was taken at cycle %0d", cycle));
