@@ -24,6 +24,46 @@ if {$first_round > 1} {
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# Patches. The router adds small rectangles to some wires (min-area and
+# enclosure patches, 190,003 on close-1's final database). dbWirePathItr does
+# not return them, and Tcl cannot read them from the wire's decoder, so they
+# are read from a DEF of the database: without them the held copies missed
+# those shapes, and the first sign-off run of close-1 found M2.S.6, M3.S.6
+# and M4.S.2 corner and edge spacing markers against them around the ECO's
+# routes (166 in 85 of 425 windows).
+proc eco_read_patches {file} {
+  array unset ::eco_patches
+  set tech [ord::get_db_tech]
+  write_def $file
+  set input [open $file]
+  set in_nets 0
+  set name ""
+  set count 0
+  while {[gets $input line] >= 0} {
+    if {!$in_nets} {
+      if {[string match "NETS *" $line]} { set in_nets 1 }
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    set trimmed [string trimleft $line]
+    if {[string match "- *" $trimmed]} {
+      set name [lindex [split $trimmed " "] 1]
+      continue
+    }
+    if {[string first RECT $line] < 0} continue
+    if {![regexp {(?:NEW|ROUTED) (\S+) [^(]*\( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+          $line -> layer x y dx0 dy0 dx1 dy1]} {
+      error "eco: patch line not read: $line"
+    }
+    lappend ::eco_patches($name) [list [$tech findLayer $layer] \
+      [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    incr count
+  }
+  close $input
+  file delete $file
+  puts "eco: $count patches read on [array size ::eco_patches] nets"
+}
+
 proc eco_hold_net {net} {
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -44,6 +84,13 @@ proc eco_hold_net {net} {
         odb::dbSBox_create $swire [$shape getTechLayer] \
           [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
+      incr shapes
+    }
+  }
+  if {[info exists ::eco_patches([$net getName])]} {
+    foreach patch $::eco_patches([$net getName]) {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
       incr shapes
     }
   }
@@ -268,6 +315,7 @@ for {set round $first_round} {[set unrouted [eco_unrouted]]} {incr round} {
     error "eco: $unrouted nets still without wires after [expr {$round - 1}] rounds"
   }
   set shapes 0
+  eco_read_patches $build/eco_patches.def
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     incr shapes [eco_hold_net $net]
