@@ -298,10 +298,10 @@ proc eco_next_round {report} {
     }
   }
   puts "eco: $trunks of them leave the clock trunk rule"
-  foreach net $near {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  foreach net $violated {
+  # The nets around the violations get box guides as well: with their own
+  # guides kept, close-1b's second round stopped on 189 nets with DRT-0218
+  # and its router grew to 47.9 GB, until the kernel ended it.
+  foreach net [concat $near $violated] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     eco_box_guides $net
   }
