@@ -286,12 +286,41 @@ proc eco_nets_near {boxes} {
 # after a round therefore drops the clock trunk rule: its spacing is the
 # default one, which the deck requires, and its coupling is read by the
 # extraction of every later timing run.
-proc eco_next_round {report} {
+#
+# From the third round on, the nets on every cell beside a pin of those nets
+# are routed again as well. close-1b's third round stopped on 5 of its 665
+# nets with DRT-0218 ("Pin ... not covered by guide", though their box guides
+# cover the pins), at pins far from the violations, where the held wires and
+# patches around the pin left the router no access; the router then grew to
+# 49 GB until the kernel ended it. The first two rounds keep the sets with
+# which close-1b ran them.
+proc eco_next_round {report next_round} {
   set violated [eco_violation_nets $report]
   set near [eco_nets_near [eco_violation_boxes $report]]
   puts "eco: violations on [llength $violated] nets, [llength $near] nets on cells beside them"
+  set nets [concat $near $violated]
+  if {$next_round >= 3} {
+    set cells {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} { dict set cells [$inst getName] $inst }
+      }
+    }
+    set extra {}
+    foreach inst [concat [dict values $cells] [eco_neighbours [dict values $cells]]] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set extra [$net getName] $net
+      }
+    }
+    foreach net $nets { dict unset extra [$net getName] }
+    puts "eco: [dict size $extra] more nets on the cells at and beside their pins"
+    set nets [concat $nets [dict values $extra]]
+  }
   set trunks 0
-  foreach net [concat $near $violated] {
+  foreach net $nets {
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
       incr trunks
@@ -301,14 +330,14 @@ proc eco_next_round {report} {
   # The nets around the violations get box guides as well: with their own
   # guides kept, close-1b's second round stopped on 189 nets with DRT-0218
   # and its router grew to 47.9 GB, until the kernel ended it.
-  foreach net [concat $near $violated] {
+  foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     eco_box_guides $net
   }
 }
 
 if {$first_round > 1} {
-  eco_next_round $build/reports/5_3_eco_drc_round[expr {$first_round - 1}].rpt
+  eco_next_round $build/reports/5_3_eco_drc_round[expr {$first_round - 1}].rpt $first_round
 }
 for {set round $first_round} {[set unrouted [eco_unrouted]]} {incr round} {
   if {$round > 4} {
@@ -326,7 +355,7 @@ for {set round $first_round} {[set unrouted [eco_unrouted]]} {incr round} {
   eco_detailed_route $report
   foreach net [array names ::eco_held] { eco_release_net $::eco_held($net) }
   file copy -force $report $build/reports/5_3_eco_drc.rpt
-  eco_next_round $report
+  eco_next_round $report [expr {$round + 1}]
   write_db $build/5_3_eco_round$round.odb
 }
 write_db $build/5_3_eco.odb
