@@ -113,8 +113,11 @@ $(BUILD)/5_3_eco_unrouted.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(R
 # passes, with 1.5 minutes a pass, and its eighth took 12 minutes for 29 of
 # them. The nets that they name are routed again in the next round instead.
 export ECO_ROUTE_ITERATIONS := 7
+# rounds of held routes, and the passes of the last one
+export ECO_ROUTE_ROUNDS := 4
+export ECO_ROUTE_LAST_ITERATIONS := 16
 $(STAMPS)/eco_route.sha256: $(STAMPS)/eco.sha256 FORCE
-	$(call stamp,flow/eco_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_ROUTE_ITERATIONS) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
+	$(call stamp,flow/eco_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_LAST_ITERATIONS) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco_route.sha256 | $(BUILD)/5_3_eco_unrouted.odb $(ROUTE_MALLOC)
 	$(call run,$(ROUTER) flow/eco_route.tcl,5_3_eco_route)

@@ -134,7 +134,7 @@ proc eco_release_net {net} {
 # and of the cells that touch it are then released, their wires destroyed,
 # and the route run again. The pin is named only in the router's message, so
 # the messages are captured.
-proc eco_detailed_route {report} {
+proc eco_detailed_route {report iterations} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     # The router stops with a segmentation fault as it writes the new access
@@ -142,7 +142,7 @@ proc eco_detailed_route {report} {
     foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+      detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
@@ -340,7 +340,7 @@ if {$first_round > 1} {
   eco_next_round $build/reports/5_3_eco_drc_round[expr {$first_round - 1}].rpt $first_round
 }
 for {set round $first_round} {[set unrouted [eco_unrouted]]} {incr round} {
-  if {$round > 4} {
+  if {$round > $::env(ECO_ROUTE_ROUNDS)} {
     error "eco: $unrouted nets still without wires after [expr {$round - 1}] rounds"
   }
   set shapes 0
@@ -352,7 +352,11 @@ for {set round $first_round} {[set unrouted [eco_unrouted]]} {incr round} {
   puts "eco: round $round, $unrouted nets without wires, [array size ::eco_held] routed nets held,\
     $shapes shapes copied as special wires"
   set report $build/reports/5_3_eco_drc_round$round.rpt
-  eco_detailed_route $report
+  # The last round gets the router's later passes too, since no round after
+  # it can free what it leaves: close-1b's third round stood at 51, 28, 25,
+  # 25 and 11 violations in its last passes.
+  eco_detailed_route $report [expr {$round == $::env(ECO_ROUTE_ROUNDS) ?
+    $::env(ECO_ROUTE_LAST_ITERATIONS) : $::env(ECO_ROUTE_ITERATIONS)}]
   foreach net [array names ::eco_held] { eco_release_net $::eco_held($net) }
   file copy -force $report $build/reports/5_3_eco_drc.rpt
   eco_next_round $report [expr {$round + 1}]

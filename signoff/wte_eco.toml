@@ -21,10 +21,11 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
   "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "the leakage-recovery ECO swaps the threshold-voltage flavor of cells in place"
 
-# leakage at TT below that of the closed database, 1.2777 mW in run route-2
+# leakage at TT below that of the closed database (sign-off's power check:
+# 1.2825 mW on close-1a's final database); the bar stands below it
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.277
+max = 1.275
 
 [[mode]]
 name = "func"
