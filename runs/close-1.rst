@@ -206,8 +206,12 @@ again in the next round.
      - 2,863, 948, 777, 731, 687 (stopped)
    * - 2, with the nets of every cell within 3 um of a violation
      - 2,020
-     - 5,984, 1,392, 1,133, 287, 168, 78 (the router's guide-tiles pass was
-       running when the session stopped)
+     - 5,984, 1,392, 1,133, 287, 168, 78 (stopped in its seventh pass when
+       the session ended)
+   * - 2, the same nets, clock trunk rule dropped (commit 6c7b1d5)
+     - 2,020
+     - 3,247, 489, 313, 11, 4, 4, 0 (about 10 minutes of passes and 4.5
+       minutes of final check on 12 threads, peak 14.4 GB)
 
 Round 1's 104 violations were all in the register file's clock wiring
 (x = 110 to 140 um, y = 140 to 150 um), between the clock nets of its word
@@ -216,8 +220,135 @@ and working gates, which carry double-spacing rules, their neighbours and
 left them no way, and the count stalled above 600. Freeing every net on a
 cell within 3 um of a violation gave the router room, and the count fell to
 78 after six passes, but with more to route in the same crowded window its
-passes took up to 11 minutes. The second round had not ended when the
-session stopped, so close-1 still has no ECO database.
+passes took up to 11 minutes, and the session ended in its seventh.
+
+The cause of the crowding is in that window's contents: 922 scan flops,
+721 hold buffers, 236 ``BUFx12`` clock buffers and 67 clock gates fill 85%
+of 40 x 20 um, and the 48 gated clocks of the register file have their
+trunks there (gate to root buffer, root buffer to leaves), each at double
+spacing under the clock trunk rule. Nets routed again after a round now
+drop that rule (150 of the 2,020 in round 2) and take the default spacing,
+which is what the deck requires; their coupling is in every later
+extraction. Round 2, run again from the database of round 1 with that
+change, ended with no violation after seven passes, and wrote the ECO's
+database (``5_3_eco.odb``).
+
+The finish stage then wrote the final database and GDS. Sign-off's first
+run on it stopped in rtl, structure, crossings and equiv: Yosys refused the
+netlist (``Cannot add cell `\reg_clk_delay_0' because a signal with the same
+name was already created``), since the clock tree stage names each reg_clk
+delay stage and its output net alike. The finish stage now renames the 10
+nets that share a cell's name (commit c2c1700), and the sign-off run was
+started again.
+
+First sign-off run (close-1a)
+----------------------------
+
+``signoff run signoff/wte.toml -j 8`` on the final database of commit
+c2c1700 ran 37 minutes and ended SIGNOFF FAIL: 23 checks passed, among them
+slack (45 of 45 items: setup +18.7 ps, hold +0.8 ps over both modes and
+three corners), crossings, equiv, lvs, power (45.37 mW at TT, leakage
+1.282 mW) and ir (0.58%). Six failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it read
+     - cause
+     - fix
+   * - electrical
+     - 37 pins at SS, 46 at FF over the 320 ps slew limit, worst 367 ps at
+       FF, all on one net of 82 loads behind a ``BUFx10``
+     - the global route's estimates kept the net under the limit; the ECO's
+       extracted parasitics read 346.7 ps but the ECO did not check slew
+     - the ECO's functional session splits every net with a pin over
+       290 ps on its parasitics (a copy of the driver takes the far half of
+       the loads); ``repair_design``, tried first, judged its own estimates,
+       buffered 7 other nets and left this one (commits b4839a4, accc155)
+   * - clocks
+     - one register clock pin at 60.6 ps at TT against 60 ps
+       (``u_fetch_space.room[0]``, 77.0 ps at SS)
+     - the register hangs on a net that also feeds seven buffers, which the
+       ECO's leaf mending does not visit
+     - the ECO's shift session gives each slow register on such a net a
+       clock buffer of its own (commit dcb879c)
+   * - drc, routing
+     - 166 deck markers (M2.S.6, M3.S.6 corner spacing, M4.S.2) in 85 of 425
+       windows, and 675 router-rule violations on the whole die (corner
+       spacing, end-of-line keep-out), all around the ECO's routes
+     - the held copies of routed wires were read with ``dbWirePathItr``,
+       which skips the router's patch rectangles; every marker examined
+       touches a patch of a neighbouring net
+     - the patches (190,003) are read from a DEF of the database and held
+       with the wires (commit 5428d6a)
+   * - gatesim
+     - all 12 runs of the final netlist from random start 3 failed at
+       cycle 21 (``pixel 0ff45fb2 ... with no frame expected``)
+     - the bench judged pixels from the first edge after ``core_rst_n``
+       fell, where the pixel port may still hand over a pixel of the
+       power-up state (the specification's Clocks and resets: the port
+       takes its reset one stage behind the replicas)
+     - the bench judges pixels once the reset has acted (two edges), as its
+       port checks already did (commit accc155)
+   * - record
+     - setup and hold slack differ from route-2's recorded figures
+     - runs/signoff.csv holds route-2
+     - recorded by the next passing run
+
+The netlist had also stopped the first attempt of this run in rtl,
+structure, crossings and equiv (see above); the sign-off check names and
+figures here are from the second attempt.
+
+ECO again (close-1b)
+--------------------
+
+The ECO ran again from the routed database with the fixes above (commits
+b4839a4 to 5428d6a). The shift session gave ``u_fetch_space.room[0]`` a
+clock buffer of its own (79.2 ps at SS on its branch net); the functional
+session split six nets over 290 ps (among them the 82-load net, into two
+halves of 41 loads), repaired setup and hold to their margins, and left 20
+pins between 290 and 320 ps that drive a port or a single load. 215 cells
+were new or changed, and 1,707 nets were left without wires.
+
+The held route now carries the router's patches with the held wires. Its
+rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets without wires
+     - violations after each pass
+     - note
+   * - 1
+     - 1,707
+     - 4,773, 944, 806, 227, 141, 115, 94, 102
+     - 23 min of passes on 12 threads, peak 22.6 GB
+   * - 2, own guides kept for the nets around the violations
+     - 2,985
+     - none: 189 nets stopped the router with DRT-0218 and it grew to
+       47.9 GB until the kernel ended it
+     - run from within the session
+   * - 2, box guides for every net routed again (commit 1331b2d)
+     - 2,985
+     - 15,283, 837, 619, 34, 22, 11, 11, 11
+     - continued from round 1's database
+   * - 3, the same rule
+     - 665
+     - none: 5 nets stopped the router with DRT-0218 (pins "not covered by
+       guide" inside their box guides, far from the violations) and it grew
+       to 49 GB until the kernel ended it
+     - run from within the session
+   * - 3, nets at and beside the pins of those nets freed too (commit
+       6f2c0d9)
+     - 9,875
+     - 29,242, 1,531, 1,204, 51, 28, 25, 25, 11
+     - continued from round 2's database
+   * - 4, 16 passes (commit a0b321e)
+     - 12,724
+     - 32,813, 1,652, 1,148, 30, 1, 0 (six passes)
+     - continued from round 3's database
 
 Not finished
 ------------
