@@ -117,10 +117,11 @@ ci-early: $(BUILD)/3_2_scan.odb
 	signoff run signoff/wte.toml --early $<
 
 # picture of a stage's layout, committed as doc/layout.png
-# The picture in doc/ is the routed one that the finish stage draws. A
+# The picture in doc/ is that of the hand-off database, the leakage-recovery
+# ECO's, whose cells and wires stand where the finish stage put them. A
 # picture of the macros and blockages of an earlier stage goes to the build
 # folder only.
-picture: $(BUILD)/final.png
+picture: $(BUILD)/leakage/final.png
 	cp $< doc/layout.png
 
 PICTURE_ODB ?= $(BUILD)/3_3_place.odb

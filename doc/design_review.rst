@@ -158,14 +158,17 @@ Second review
        M7 wire of the block.
      - Setup and hold are also to be timed on a copy of the layout with
        wires on every reserved M7 track, before and after the leakage ECO.
-     - ``make m7-aggressors`` (tests/m7_aggressors.tcl), run on the routed
-       database of run route-2: it fails, with setup -15.8 ps at SS and hold
-       -3.8 ps at FF against -9.8 and -1.8 ps without the wires. The ECO on
-       the routed database now repairs against the same parasitics (run
-       close-1: setup -9.3 ps and hold -10.2 ps before it, met in its own
-       timing after it), but the check has not yet run on a closed close-1
-       database. The leakage ECO, tried on route-2's database, left it at
-       -15.8 ps and raised hold at FF to +2.4 ps
+     - ``make m7-aggressors`` (tests/m7_aggressors.tcl). On the routed
+       database of run route-2 it failed with setup -15.8 ps at SS and hold
+       -3.8 ps at FF (-9.8 and -1.8 ps without the wires). The ECO on the
+       routed database repairs against the same parasitics. On the final
+       database of run close-1b, which is not signed off, it fails with
+       setup -17.0 ps at SS and hold -29.0 ps at FF, where sign-off without
+       the wires reads -12.0 and -21.7 ps: the ECO's route moved clock
+       trunks after the ECO had timed them (runs/close-1.rst). The leakage
+       ECO on that database times against the same parasitics and left
+       setup at -17.0 ps and hold at FF at -20.2 ps. No closed database has
+       been checked yet
    * - S5
      - medium
      - Limiting the step to 4 shows only part of the crop when a window is

@@ -162,15 +162,26 @@ that changed the design.
      -
      -
 
-   * - close-1 (ECO route, nets held)
-     - 28bc0b8
-     - ECO detailed route, round 2 of at most 4 (not finished)
+   * - close-1a (ECO route, nets held, and first sign-off)
+     - c2c1700
+     - sign-off run, SIGNOFF FAIL
+     - +18.7
+     - 0
+     - +0.8 (all modes and corners)
+     - 0
+     - 0 (router); sign-off: 166 deck markers, 675 router-rule violations
+     - 117,276
      -
-     -
-     -
-     -
-     - 78 (router, after six passes)
-     -
+
+   * - close-1b (ECO again, held route with patches, second sign-off)
+     - a0b321e
+     - sign-off run, SIGNOFF FAIL
+     - -12.0
+     - -21.7
+     - -21.7 (FF, 73 endpoints)
+     - 0
+     - 0 (router); sign-off: 179 deck markers, 581 router-rule violations
+     - 117,283
      -
 
 Records

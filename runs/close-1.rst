@@ -293,8 +293,8 @@ three corners), crossings, equiv, lvs, power (45.37 mW at TT, leakage
        port checks already did (commit accc155)
    * - record
      - setup and hold slack differ from route-2's recorded figures
-     - runs/signoff.csv holds route-2
-     - recorded by the next passing run
+     - runs/signoff.csv held route-2
+     - written again by close-1b's run
 
 The netlist had also stopped the first attempt of this run in rtl,
 structure, crossings and equiv (see above); the sign-off check names and
@@ -350,16 +350,99 @@ rounds:
      - 32,813, 1,652, 1,148, 30, 1, 0 (six passes)
      - continued from round 3's database
 
+After the route, the finish stage wrote the final database and GDS (570,761
+cell instances, 0 GDS errors), and the project's own checks ran on it:
+four-state, scan shift through all eight chains (2,186 or 2,187 flops
+each), utilization (54.00%), no wire on a reserved M7 track and the Vt mix
+at every stage (SLVT 14.63% after synthesis, 10.13% final) pass. The M7
+aggressor check fails: setup -17.0 ps at SS, hold -29.0 ps at FF.
+
+Second sign-off run (close-1b)
+------------------------------
+
+``signoff run signoff/wte.toml -j 7 --record`` on the final database of
+commit a0b321e (the same build; ``--release`` refuses ``--record``, and a
+release run compares with the record, so the record is written in a run of
+its own). It ended SIGNOFF FAIL: 24 checks passed and 4 failed (slack,
+clocks, drc, routing). Two of close-1a's fixes hold: electrical passes (13
+of 13) and gatesim passes (24 of 24). The patches did not mend the spacing
+markers, and the timing broke:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it read
+   * - slack
+     - setup in func at SS -12.0 ps (4 of 36,000 endpoints, TNS -21.7 ps,
+       ``u_issue.last_column`` to layer 1's ``u_read.waiting``); hold in
+       func and shift at FF -21.7 ps (73 endpoints, TNS -628.6 ps,
+       ``u_pixel_output.output_entry`` to ``pixel_tdata``), at TT -1.9 ps
+       (2 endpoints, the register port's ``access_data`` into a register
+       file shadow word's scan input)
+   * - clocks
+     - clock pin slew at TT 88.5 ps against 60 ps on 37 pins
+       (``u_keyframe.g_pending[0].origin``); port skew in func 86.4 ps at
+       SS against 47.1 ps on 50 of 543 port registers
+       (``u_pixel_output.pixel_tdata``, 482.1 ps against a mean of
+       395.7 ps)
+   * - drc
+     - 179 markers, M2.S.6 (59) and M3.S.6 (120) corner-to-corner spacing,
+       at x = 88 to 122 um, y = 128 to 154 um in the drawn windows
+   * - routing
+     - 581 corner spacing violations (M2 157, M3 418, M4 6) in the
+       router-rule check of the whole die, each between two signal nets
+
+The cause is in the held route's later rounds. A net routed again after a
+round drops the clock trunk rule and gets box guides on M1 to M7, so the
+router is free to take a clock net onto M2 and M3. Rounds 3 and 4 freed
+9,875 and 12,724 nets, clock trunks among them (62 and 65 dropped the
+rule). ``clknet_1_1_0_core_clk_regs``, which feeds the leaf of the
+``pixel_tdata`` registers, had 3.9 um on M3 and 0.5 um on M2 in close-1a
+and has 57.6 um on M3 and 19.0 um on M2 in close-1b; its load rose from
+28.0 to 38.4 fF, and the leaf buffer behind it from 56.9 to 121.0 ps at SS.
+The leaf's own wires are unchanged (7.45 fF, 2,108 ohm in both
+extractions). Close-1a, whose route left those trunks where the detailed
+route had put them, passed slack (setup +18.7 ps, hold +0.8 ps) and missed
+clock slew on one pin by 0.6 ps.
+
 Not finished
 ------------
 
-No ECO database, final database, GDS or sign-off run of close-1 exists, and
-``runs/signoff.csv`` and ``signoff/pending`` still hold route-2's run. The
-ECO can go on from the database of its first round
-(``ECO_ROUTE_ROUND=2``). The crowding comes from the ECO's own changes in
-the register file: the shift session split 11 slow word clock leaves there,
-so a clock tree that already mends those leaves would leave the ECO little to
-route in that window.
+Close-1 is not signed off. Its sign-off run close-1b, recorded in
+``runs/signoff.csv``, fails slack, clocks, drc and routing (listed in
+``signoff/pending``), and the M7 aggressor check fails (setup -17.0 ps at SS,
+hold -29.0 ps at FF).
+
+Two causes remain, both in the ECO's held route:
+
+* Corner spacing. The router's own checks end each round with no violation,
+  while sign-off's full check of the same rules finds corner spacing
+  violations between nets that the ECO routed and nets that it held. With
+  the patches held as well the count stayed (close-1a 675, close-1b 581), so
+  the router does not check corner spacing against the shapes of a special
+  net at all. A round has to end with a check of every rule on the routed
+  nets and their held neighbours as ordinary nets (the router's DRC on the
+  database after the nets are released), feeding the nets of its markers to
+  the next round.
+* Clock nets routed again. Box guides on M1 to M7 and the dropped trunk rule
+  let the router take clock trunks onto M2 and M3. A clock net routed again
+  needs its guides on the clock layers (M4 to M7) with only short boxes at
+  its pins below them, and the rounds after the second freed far more nets
+  than the violations needed (9,875 and 12,724); holding clock trunks out of
+  those expansions keeps the tree that the ECO timed.
+
+After those, the ECO's timing has to be read again on the routed result: the
+ECO repairs before its route, so a route that moves clock wires needs a
+timing check and, where it misses, a repair of its own before the finish
+stage.
+
+The leakage-recovery ECO ran on close-1b's final database (not a closed
+one): 28,396 swaps (LVT to RVT 20,458, SLVT to RVT 6,362, SLVT to LVT
+1,576; 188 undone for slack and 58 for slew), RVT 89.52% and SLVT 3.36% of
+cells, leakage at SS 2.491 to 1.642 mW; setup at SS stayed at -12.1 ps and
+hold at FF went from -25.8 to -17.2 ps (block alone). Its sign-off run, the
+views and the timing reports were not run.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +468,12 @@ route in that window.
    * - detailed route peak memory (GB)
      - 38.4
      - 32.8
+   * - sign-off setup / hold slack, worst over modes and corners (ps)
+     - -9.7 / -195.7
+     - close-1a +18.7 / +0.8; close-1b -12.0 / -21.7
+   * - sign-off clock pin slew at TT, worst (ps)
+     - 81.8
+     - close-1a 60.6; close-1b 88.5
+   * - sign-off deck markers / router-rule violations
+     - 0 / 0
+     - close-1a 166 / 675; close-1b 179 / 581

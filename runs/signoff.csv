@@ -4,17 +4,17 @@ wte,bench_layers,4
 wte,bench_one_layer_pixels_per_kcycle,1000
 wte,bench_rate_3to1_pixels_per_kcycle,636
 wte,bench_rate_4to1_pixels_per_kcycle,472
-wte,cell_area_um2,16849.5
+wte,cell_area_um2,17126.7
 wte,core_area_um2,38916.7
 wte,die_area_um2,40674.7
 wte,excepted_endpoints,174
 wte,exceptions,9
 wte,fetch_limited_rate,3000
-wte,hold_slack_ns,-0.195657
+wte,hold_slack_ns,-0.021657
 wte,max_delays_ns,0.941
 wte,period_ns,0.941
-wte,power_mw,45.303
-wte,setup_slack_ns,-0.009712
+wte,power_mw,45.447
+wte,setup_slack_ns,-0.011972
 wte,synth_cells,103015
 wte,timed_endpoints,89979
-wte,wire_length_um,558007
+wte,wire_length_um,557783

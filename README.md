@@ -10,7 +10,7 @@ are programmed as two keyframes over a register port on its own clock, and the
 engine interpolates between them at every frame sync. The block is a flat
 ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 
-![routed layout of run route-2](doc/layout.png)
+![routed layout of run close-1b, after the leakage-recovery ECO](doc/layout.png)
 
 The layout is not signed off. The RTL is frozen at commit f52af85. Run
 close-1 rebuilt the layout from its placement with the closure flow: the
@@ -18,35 +18,41 @@ clock tree balances reg_clk to core_clk and keeps its leaves at their
 registers, hold is repaired in the shift mode as well as the functional one,
 setup and hold are repaired to margins derived in the specification, and an
 ECO on the routed database times every path with the reserved M7 tracks
-filled (runs/close-1.rst). Its detailed route ended with no violation, and
-the ECO met setup and hold in both modes at SS and FF in its own timing with
-the tracks filled. The ECO's route of the nets it changed, now done with
-every other net held as fixed shapes, had not converged when this was
-written (second round, 78 violations after six passes, in the register
-file's clock wiring), so close-1 has no final database or sign-off run, and the figures
-below are still those of run route-2, whose `signoff run`, recorded in
-`runs/signoff.csv`, ended SIGNOFF OPEN on slack and clock slew.
+filled, mends slow clock leaves and branches, splits nets over the slew
+margin, and routes what it changed with every other net held
+(runs/close-1.rst). Its first sign-off run (close-1a, commit c2c1700) passed
+slack in both modes at every corner (setup +18.7 ps, hold +0.8 ps) and
+failed electrical, clocks, drc, routing and gatesim; those causes were fixed,
+and the second run (close-1b, commit a0b321e), recorded in
+`runs/signoff.csv`, passes 24 checks and ends SIGNOFF FAIL on slack, clocks,
+drc and routing. All four come from the ECO's held route: its later rounds
+rerouted clock trunks onto M2 and M3, and the router's own checks, with the
+other nets held, missed corner spacing that sign-off's check of the whole
+die finds between routed and held nets. `signoff/pending` gives each with
+its figures.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps, WNS >= 0 | WNS -9.7 ps, TNS -10.1 ps (2 endpoints), extracted | route-2 at 8b8cd05 |
-| hold in func at SS and FF | >= 0 | met at SS (+8.2 ps); -0.5 ps at FF (1 endpoint) | route-2 at 8b8cd05 |
-| hold in shift at SS, TT and FF | >= 0 | -195.7 / -148.7 / -125.5 ps, 42 to 43 endpoints from reg_clk to core_clk | route-2 at 8b8cd05 |
-| clock pin slew at TT | <= 60 ps | 81.8 ps, 82 of 17,498 pins over | route-2 at 8b8cd05 |
-| throughput, four layers at 1:1, times LAYERS | >= 3,000 | 750 x 4 = 3,000 | bench at f52af85 |
-| throughput, one layer at 1:1 | >= 1,000 | 1,000 | bench at f52af85 |
+| core clock at SS, 0.63 V, 100 C | 941 ps, WNS >= 0 | WNS -12.0 ps, TNS -21.7 ps (4 endpoints), extracted; close-1a +18.7 ps | close-1b at a0b321e |
+| hold in func at SS, TT and FF | >= 0 | +10.4 / -1.9 / -21.7 ps (73 endpoints at FF); close-1a +0.8 ps worst | close-1b at a0b321e |
+| hold in shift at SS, TT and FF | >= 0 | +10.4 / -1.9 / -21.7 ps; route-2 had -195.7 ps at SS | close-1b at a0b321e |
+| clock pin slew at TT | <= 60 ps | 88.5 ps, 37 of 17,498 pins over; close-1a 60.6 ps at one pin | close-1b at a0b321e |
+| core_clk port skew | <= 47.1 ps | 86.4 ps at SS, 50 of 543 port registers over | close-1b at a0b321e |
+| throughput, four layers at 1:1, times LAYERS | >= 3,000 | 750 x 4 = 3,000 | close-1b sign-off bench |
+| throughput, one layer at 1:1 | >= 1,000 | 1,000 | close-1b sign-off bench |
 | latency, position counter to output register | <= 20 cycles | 17 (RTL assertion) | bench at f52af85 |
 | commit after frame sync | <= 1,000 cycles | 662 worst case | RTL assertion, bench |
-| size | about 50,000 cells; sign-off bar 150,000 | 103,015 synthesized (sign-off's count) | route-2 at 8b8cd05 |
-| utilization at floorplan | 54% | 54.0% (core 241.43 x 161.19 um); 61.3% final (own check) | route-2 at 8b8cd05 |
-| SLVT share at every stage | <= 32% | 14.6% after synthesis, 10.1% final | route-2 at 8b8cd05 |
-| coverage | lines and branches >= 90% | 100% of lines, 99.7% of branches | bench at f52af85 |
-| routing | no overflow, no DRC violation | no overflow; detailed route 0 violations; sign-off routing passes, drc passes on the 85 of 425 windows it drew | route-2 at 8b8cd05 |
-| static IR drop per rail | <= 2% | 0.56% on VDD, 0.54% on VSS, fed over the grid's M9 pins | route-2 at 8b8cd05 |
-| timing with the reserved M7 tracks filled | WNS >= 0 | setup -15.8 ps at SS, hold -3.8 ps at FF (own check) | route-2 at 8b8cd05 |
-| RVT after the leakage ECO | >= 30% | 89.3% of logic cells, leakage at TT 1.278 -> 1.128 mW (trial on route-2's database, not a closed one) | leakage ECO at 9a5673d |
+| size | about 50,000 cells; sign-off bar 150,000 | 103,015 synthesized (sign-off's count), 117,283 placed | close-1b at a0b321e |
+| utilization at floorplan | 54% | 54.00% (core 241.43 x 161.19 um, own check); 62.4% final (sign-off) | close-1b at a0b321e |
+| SLVT share at every stage | <= 32% | 14.63% after synthesis, 10.13% final (own check) | close-1b at a0b321e |
+| coverage | lines and branches >= 90% | 100% of lines, 99.7% of branches | close-1b sign-off |
+| routing | no overflow, no DRC violation | no overflow; router 0 violations; sign-off: 581 router-rule corner spacing violations, 179 deck markers (M2.S.6, M3.S.6) | close-1b at a0b321e |
+| static IR drop per rail | <= 2% | 0.58%, fed over the grid's M9 pins | close-1b at a0b321e |
+| power at TT | (reported) | 45.45 mW, leakage 1.282 mW | close-1b at a0b321e |
+| timing with the reserved M7 tracks filled | WNS >= 0 | setup -17.0 ps at SS, hold -29.0 ps at FF (own check) | close-1b at a0b321e |
+| RVT after the leakage ECO | >= 30% | 89.52% of cells, SLVT 3.36%; leakage at SS 2.491 -> 1.642 mW (on close-1b's database, not a closed one; its sign-off run not made) | leakage ECO at a0b321e |
 
 ## RTL freeze
 
@@ -75,10 +81,10 @@ RTL at `LAYERS = 4`, frozen, the self-checking testbench with twelve runs
 coverage, constraints for both modes, and the flow through synthesis,
 floorplan, power grid, placement, scan insertion, clock tree, global and
 detailed routing, fill and GDS (`make finish`), and `make signoff`. The
-routed design of run route-2 has no routing or DRC violation and passes 26
+routed design of run route-2 had no routing or DRC violation and passed 26
 sign-off checks in both modes.
 
-Closure (run close-1, runs/close-1.rst): the clock tree stage now delays
+Closure (run close-1, runs/close-1.rst): the clock tree stage delays
 reg_clk at its root to core_clk's insertion (ten BUFx4 stages, from 260.5
 to 8.0 ps apart at placement) and clusters leaves by 16 registers and 20 um,
 and hold is repaired in the shift mode after the clock tree and in global
@@ -87,39 +93,56 @@ the per-endpoint differences of route-2 given in the specification (Timing
 closure margins). The detailed router runs with jemalloc and peaked at
 32.8 GB instead of 38.4 GB (runs/drt-memory.rst). The ECO on the routed
 database (`make eco`) times every path with the reserved M7 tracks filled,
-mends slow clock leaves, repairs setup with sizing and one clock buffer of
+mends slow clock leaves and registers on slow clock branches, splits nets
+over 290 ps of slew, repairs setup with sizing and one clock buffer of
 useful skew where sizing stops, repairs hold, and unroutes the nets it
-changed (with those a moved pin had before, and those of the cells beside a
-new or moved one). On close-1 it met setup and hold in its own timing. Its
-detailed route is a stage of its own that holds every other net as fixed
-special wires, because the router otherwise routes the whole die again; a
-round stops after 7 passes, and the nets around each violation left are
-routed again in the next round. The first round routed 1,311 nets and left
-104 violations, all in the register file's clock wiring; the second round,
-with 2,020 nets free, stood at 78 after six passes when this was written. The finish stage reads the ECO's database.
+changed. Its detailed route holds every other net, with the router's
+patches, as fixed special wires, because the router otherwise routes the
+whole die again; the nets around each violation left are routed again in
+the next round, with box guides, and the last of four rounds runs 16
+passes. On close-1b the rounds went from 1,707 nets to no violation in four
+rounds. The finish stage reads the ECO's database and renames nets that
+share a cell's name.
 
-The leakage-recovery ECO (`make leakage`, `signoff/wte_eco.toml`) and the
-hand-off views (`make views`) exist. The leakage ECO was tried on route-2's
-closed database only: 28,110 flavor swaps, RVT from 66.3% to 89.3%, SLVT
-from 10.1% to 3.4%, leakage at TT from 1.278 to 1.128 mW (sign-off's power
-check) and at SS from 2.470 to 1.643 mW, with no slack made worse beyond
-0.03 ps at one failing endpoint. The views have not run on an ECO database.
+What the sign-off runs of close-1 found, and what was done:
 
-Open: the two checks of `signoff/pending` (route-2's slack and clock slew,
-above), until close-1 is routed after its ECO and signed off; the M7
-aggressor check on a closed database (route-2: setup -15.8 ps at SS, hold
--3.8 ps at FF); the leakage ECO on the closed database and its sign-off
-run; the hand-off views; and the integration notes' figures. The IR check
-feeds each rail over all the grid's M9 pins, which is optimistic beside
-bumps at a pitch. The crossings check takes `scan_en` as 0, so scan paths
-between the clocks rest on the scan shift simulation and the shift mode's
-timing. One mutant survives (the reset value of a read unit's
+| run | failed | cause | fix |
+|---|---|---|---|
+| close-1a | electrical: one 82-load net at 367 ps of slew at FF | no slew check on extracted parasitics | ECO splits nets over 290 ps |
+| close-1a | clocks: one register clock pin at 60.6 ps at TT | register on a branch net, not a leaf | ECO gives it a clock buffer |
+| close-1a | gatesim: random start 3 | the bench judged pixels one edge after core_rst_n fell | bench judges them once the reset has acted |
+| close-1a, close-1b | drc, routing: corner spacing | the router's checks, with the other nets held, miss corner spacing to them; holding the router's patches too did not change it | open |
+| close-1b | slack, clocks: hold -21.7 ps at FF, setup -12.0 ps, clock slew 88.5 ps, port skew 86.4 ps | rounds 3 and 4 rerouted clock trunks without their rule, on M2 and M3 | open |
+
+The leakage-recovery ECO (`make leakage`, `signoff/wte_eco.toml`) ran on
+close-1b's final database, which is not a closed one: 28,396 flavor swaps
+(58 undone because the cell would drive a pin over 310 ps of slew), RVT
+89.52% and SLVT 3.36% of cells, leakage at SS from 2.491 to 1.642 mW, with
+setup at SS unchanged (-12.1 ps) and hold at FF better (-25.8 to -17.2 ps).
+Its sign-off run (goal: leakage at TT under 1.275 mW, below close-1a's
+1.2825 mW), the hand-off views (`make views`) and the timing reports (`make
+timing-reports`) were not run on it.
+
+Open: the four checks of `signoff/pending` (slack, clocks, drc, routing of
+close-1b) and the M7 aggressor check (setup -17.0 ps at SS, hold -29.0 ps at
+FF on close-1b), all from the ECO's held route (runs/close-1.rst, Not
+finished, gives the next steps); the leakage ECO's sign-off run on a closed
+database; the hand-off views, timing reports and the integration notes'
+figures of a closed database; `make signoff` as one command and `signoff
+run --release` on both configurations (close-1b's sign-off run and the own
+checks were run as the separate commands that `make signoff` runs). The IR
+check feeds each rail over all the grid's M9 pins, which is optimistic
+beside bumps at a pitch. The crossings check takes `scan_en` as 0, so scan
+paths between the clocks rest on the scan shift simulation and the shift
+mode's timing. One mutant survives (the reset value of a read unit's
 `difference_first`, whose only effect is an extra load of a value that
-reset already left). The bench's rates at steps 3 and 4 (636 and 472 pixels
-per 1,000 cycles) are below the specification's approximate 666 and 499.
+reset already left; the bench may not reach inside the design, so no test
+can see it). The bench's rates at steps 3 and 4 (636 and 472 pixels per
+1,000 cycles) are below the specification's approximate 666 and 499.
 Synthesis gives 103,015 cells against the plan's estimate of about 50,000
 (sign-off's bar is 150,000). The RTL assertions that can fire at time 0
-from random start states are not yet gated by reset.
+from random start states are not yet gated by reset, since a change to
+`rtl/` rebuilds the layout.
 
 The block is flat, so the check of flat timing across a hierarchy does not
 apply. The SDC sets no limit on clock-path slew, so there is no own check of
@@ -154,7 +177,7 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | `make utilization`, `make m7-tracks` | utilization of the final core, and no wire on a reserved M7 track |
 | `make m7-aggressors` | setup and hold with a wire on every reserved M7 track |
 | `make vt-mix` | the SLVT share of a stage's database (and an RVT floor when `VT_RVT_MIN_PERCENT` is set) |
-| `make picture` | copies the routed picture of the finish stage to doc/ |
+| `make picture` | copies the picture of the leakage-recovery ECO's database to doc/ |
 
 The test command that CI runs is `.ci/run`, which calls the four `ci-` targets
 in turn. Each flow stage is redone when the content of its inputs changes.
