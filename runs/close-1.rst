@@ -441,8 +441,16 @@ The leakage-recovery ECO ran on close-1b's final database (not a closed
 one): 28,396 swaps (LVT to RVT 20,458, SLVT to RVT 6,362, SLVT to LVT
 1,576; 188 undone for slack and 58 for slew), RVT 89.52% and SLVT 3.36% of
 cells, leakage at SS 2.491 to 1.642 mW; setup at SS stayed at -12.1 ps and
-hold at FF went from -25.8 to -17.2 ps (block alone). Its sign-off run, the
-views and the timing reports were not run.
+hold at FF went from -25.8 to -17.2 ps (block alone). Its sign-off run
+(``signoff run signoff/wte_eco.toml -j 8``, 36 min, not recorded) ended
+SIGNOFF FAIL with 25 checks passed, among them frozen (26 of 26: ports,
+logic, clock tree, placement, pins and every metal and via layer unchanged
+against close-1b's final database), electrical, gatesim and the goal
+(leakage at TT 1.127 mW against close-1b's 1.282 mW, under the bar of
+1.275 mW); it failed slack (setup -12.0 ps at SS, hold -16.7 ps at FF on 36
+endpoints), clocks, drc and routing as close-1b does, and record, since
+runs/signoff.csv has no row for it yet. The views and the timing reports
+were not run.
 
 .. list-table::
    :header-rows: 1

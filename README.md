@@ -52,7 +52,7 @@ its figures.
 | static IR drop per rail | <= 2% | 0.58%, fed over the grid's M9 pins | close-1b at a0b321e |
 | power at TT | (reported) | 45.45 mW, leakage 1.282 mW | close-1b at a0b321e |
 | timing with the reserved M7 tracks filled | WNS >= 0 | setup -17.0 ps at SS, hold -29.0 ps at FF (own check) | close-1b at a0b321e |
-| RVT after the leakage ECO | >= 30% | 89.52% of cells, SLVT 3.36%; leakage at SS 2.491 -> 1.642 mW (on close-1b's database, not a closed one; its sign-off run not made) | leakage ECO at a0b321e |
+| RVT after the leakage ECO | >= 30% | 89.52% of cells, SLVT 3.36%; leakage at TT 1.282 -> 1.127 mW (sign-off), at SS 2.491 -> 1.642 mW, on close-1b's database, not a closed one | leakage ECO at a0b321e |
 
 ## RTL freeze
 
@@ -119,9 +119,11 @@ close-1b's final database, which is not a closed one: 28,396 flavor swaps
 (58 undone because the cell would drive a pin over 310 ps of slew), RVT
 89.52% and SLVT 3.36% of cells, leakage at SS from 2.491 to 1.642 mW, with
 setup at SS unchanged (-12.1 ps) and hold at FF better (-25.8 to -17.2 ps).
-Its sign-off run (goal: leakage at TT under 1.275 mW, below close-1a's
-1.2825 mW), the hand-off views (`make views`) and the timing reports (`make
-timing-reports`) were not run on it.
+Its sign-off run (`signoff run signoff/wte_eco.toml`, not recorded) passed
+25 checks, frozen (26 of 26) and the goal among them (leakage at TT 1.127 mW
+against close-1b's 1.282 mW, bar 1.275 mW), and failed slack, clocks, drc
+and routing with close-1b, and record. The hand-off views (`make views`)
+and the timing reports (`make timing-reports`) were not run on it.
 
 Open: the four checks of `signoff/pending` (slack, clocks, drc, routing of
 close-1b) and the M7 aggressor check (setup -17.0 ps at SS, hold -29.0 ps at
