@@ -206,8 +206,7 @@ again in the next round.
      - 2,863, 948, 777, 731, 687 (stopped)
    * - 2, with the nets of every cell within 3 um of a violation
      - 2,020
-     - 5,984, 1,392, 1,133, 287, 168, 78 (stopped in its seventh pass when
-       the session ended)
+     - 5,984, 1,392, 1,133, 287, 168, 78 (stopped in its seventh pass)
    * - 2, the same nets, clock trunk rule dropped (commit 6c7b1d5)
      - 2,020
      - 3,247, 489, 313, 11, 4, 4, 0 (about 10 minutes of passes and 4.5
@@ -220,7 +219,7 @@ and working gates, which carry double-spacing rules, their neighbours and
 left them no way, and the count stalled above 600. Freeing every net on a
 cell within 3 um of a violation gave the router room, and the count fell to
 78 after six passes, but with more to route in the same crowded window its
-passes took up to 11 minutes, and the session ended in its seventh.
+passes took up to 11 minutes, and the run was stopped in its seventh.
 
 The cause of the crowding is in that window's contents: 922 scan flops,
 721 hold buffers, 236 ``BUFx12`` clock buffers and 67 clock gates fill 85%
@@ -242,7 +241,7 @@ nets that share a cell's name (commit c2c1700), and the sign-off run was
 started again.
 
 First sign-off run (close-1a)
-----------------------------
+-----------------------------
 
 ``signoff run signoff/wte.toml -j 8`` on the final database of commit
 c2c1700 ran 37 minutes and ended SIGNOFF FAIL: 23 checks passed, among them
