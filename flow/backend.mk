@@ -86,8 +86,8 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256 | $(BUILD)/5_1_grt.odb $(ROUTE_MA
 # ECO on the routed database
 # Three sessions: hold in the scan shift mode and the slow clock leaves; setup
 # and hold in the functional mode, which destroys the wires of every net that
-# the repairs changed; and the detailed route of those nets, with every other
-# net held as fixed shapes (eco_route.tcl). Setup is repaired to a margin,
+# the repairs changed; and the detailed route of the whole die again
+# (eco_route.tcl). Setup is repaired to a margin,
 # since the nets that the repairs make have no extracted parasitics. The
 # functional session runs at the router's thread count, to which its result
 # is pinned.
@@ -108,16 +108,10 @@ $(BUILD)/5_3_eco_unrouted.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(R
 	$(call run,$(OPENROAD) flow/eco_shift.tcl,5_3_eco_shift)
 	$(call run,$(ROUTER) flow/eco_func.tcl,5_3_eco_func)
 
-# Passes of each held route. Violations against held wires cannot be mended
-# within it, and close-1's first held route stood at 94 violations after 7
-# passes, with 1.5 minutes a pass, and its eighth took 12 minutes for 29 of
-# them. The nets that they name are routed again in the next round instead.
-export ECO_ROUTE_ITERATIONS := 7
-# rounds of held routes, and the passes of the last one
-export ECO_ROUTE_ROUNDS := 4
-export ECO_ROUTE_LAST_ITERATIONS := 16
+# The route after the ECO is a route of the whole die (eco_route.tcl), with
+# the main route's limit of passes.
 $(STAMPS)/eco_route.sha256: $(STAMPS)/eco.sha256 FORCE
-	$(call stamp,flow/eco_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_LAST_ITERATIONS) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
+	$(call stamp,flow/eco_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco_route.sha256 | $(BUILD)/5_3_eco_unrouted.odb $(ROUTE_MALLOC)
 	$(call run,$(ROUTER) flow/eco_route.tcl,5_3_eco_route)
