@@ -48,7 +48,7 @@ VIEWS = $(BUILD)/views
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_vt.odb
 finish: $(BUILD)/final.gds $(BUILD)/final.png
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wte_$(corner).lib) $(VIEWS)/wte.lef \
   $(VIEWS)/wte_func.sdc $(VIEWS)/wte_shift.sdc $(VIEWS)/wte.gds $(VIEWS)/wte.v
@@ -116,11 +116,30 @@ $(STAMPS)/eco_route.sha256: $(STAMPS)/eco.sha256 FORCE
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco_route.sha256 | $(BUILD)/5_3_eco_unrouted.odb $(ROUTE_MALLOC)
 	$(call run,$(ROUTER) flow/eco_route.tcl,5_3_eco_route)
 
+# Timing ECO on the routed database by flavor swaps only (eco_vt.tcl): what
+# the route leaves is mended without a new wire, judged with the reserved M7
+# tracks filled, in the functional session and checked again in the shift
+# one. Targets in ps: the filled-track parasitics read setup 5 ps and hold
+# 7 ps worse than sign-off's extraction on close-1b's database (-17.0 and
+# -29.0 against -12.0 and -21.7 ps).
+export ECO_VT_SETUP_TARGET := 2
+export ECO_VT_HOLD_TARGET := 2
+$(STAMPS)/eco_vt.sha256: $(STAMPS)/eco_route.sha256 FORCE
+	$(call stamp,flow/eco_vt.tcl flow/vt_parasitics.tcl flow/leakage_common.tcl flow/aggressor_parasitics.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(NUM_CORES),$<)
+
+$(BUILD)/5_4_vt.odb: $(STAMPS)/eco_vt.sha256 | $(BUILD)/5_3_eco.odb
+	$(call run,ECO_VT_IN=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/vt_parasitics.tcl,5_4_vt_parasitics)
+	$(call run,ECO_VT_MODE=func ECO_VT_IN=$(BUILD)/5_3_eco.odb ECO_VT_OUT=$(BUILD)/5_4_vt_func.odb \
+	  $(OPENROAD) flow/eco_vt.tcl,5_4_vt_func)
+	$(call run,ECO_VT_MODE=shift ECO_VT_IN=$(BUILD)/5_4_vt_func.odb ECO_VT_OUT=$@ \
+	  $(OPENROAD) flow/eco_vt.tcl,5_4_vt_shift)
+	@grep -h -E '^(routed|after swaps|max:|min:|shift:)' $(LOGS)/5_4_vt_func.log $(LOGS)/5_4_vt_shift.log
+
 # fill, netlist and layout
-$(STAMPS)/finish.sha256: $(STAMPS)/eco_route.sha256 FORCE
+$(STAMPS)/finish.sha256: $(STAMPS)/eco_vt.sha256 FORCE
 	$(call stamp,flow/finish.tcl $(KLAYOUT_LEFS) $(CELL_GDS),$(FILL_CELLS),$<)
 
-$(BUILD)/final.odb: $(STAMPS)/finish.sha256 | $(BUILD)/5_3_eco.odb
+$(BUILD)/final.odb: $(STAMPS)/finish.sha256 | $(BUILD)/5_4_vt.odb
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl,6_finish)
 
 $(BUILD)/final.png $(VIEWS)/wte.lef: $(BUILD)/final.odb

@@ -1,5 +1,5 @@
 set build $::env(BUILD)
-read_db $build/5_3_eco.odb
+read_db $build/5_4_vt.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

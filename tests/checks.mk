@@ -26,7 +26,7 @@ m7-aggressors: $(M7_AGGRESSORS_ODB)
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. Only the line of the sub-makes carries $(MAKE), so that a dry run
 # (make -n) does not start the sign-off run itself.
-VT_MIX_STAGES = 1_synth 3_1_global_place 3_2_scan 3_3_place 4_cts 5_2_route 5_3_eco final
+VT_MIX_STAGES = 1_synth 3_1_global_place 3_2_scan 3_3_place 4_cts 5_2_route 5_3_eco 5_4_vt final
 SIGNOFF_CHECKS = four-state "scan-shift SCAN_SHIFT_ODB=$(BUILD)/final.odb" utilization m7-tracks m7-aggressors \
   $(foreach stage,$(VT_MIX_STAGES),"vt-mix VT_MIX_ODB=$(BUILD)/$(stage).odb")
 SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt

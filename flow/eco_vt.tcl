@@ -1,0 +1,173 @@
+# Timing ECO on the routed database by threshold-voltage swaps only
+#
+# The ECO sessions repair before their route, on the parasitics of the route
+# before them. What the route after them leaves is mended here without any
+# new wire: a cell changes only to another flavor of the same size and pins
+# (SLVT, LVT, RVT), which moves no pin, wire or obstruction. Timing is read
+# with the reserved M7 tracks filled (the late parasitics count the coupling
+# to them twice, the early ones as zero), so that both sign-off's extraction
+# and the filled-track check are covered.
+#
+# ECO_VT_MODE func: setup endpoints at SS under ECO_VT_SETUP_TARGET ps get
+# faster flavors on their worst path, and hold endpoints at FF under
+# ECO_VT_HOLD_TARGET ps get slower ones, a cell at a time, each kept only if
+# its endpoint gains and no pin that the swap can move falls below the other
+# side's target (or below its slack before the swap, where that was less).
+# ECO_VT_MODE shift: the swaps are judged again with the shift constraints
+# at SS and FF, and each that leaves a pin below those bounds is undone.
+source flow/leakage_common.tcl
+set start [clock seconds]
+set build $::env(BUILD)
+set mode $::env(ECO_VT_MODE)
+set ::setup_margin $::env(ECO_VT_SETUP_TARGET)
+set ::hold_margin $::env(ECO_VT_HOLD_TARGET)
+read_db $::env(ECO_VT_IN)
+set block [ord::get_db_block]
+load_mode $mode {slow fast}
+read_spef -max $build/vt_parasitics/aggressors_late.spef
+read_spef -min $build/vt_parasitics/aggressors_early.spef
+slack_summary "routed, $mode, tracks filled" {slow fast}
+mark_clock_nets
+foreach inst [sta::network_leaf_instances] {
+  set ::sta_inst([[sta::sta_to_db_inst $inst] getName]) $inst
+}
+
+set faster {R L L SL}
+set slower {SL L L R}
+
+# data cells of a path that may change flavor
+proc path_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    if {![$inst is_leaf]} continue
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [$db_inst getMaster]
+    if {[$master isBlock] || [$db_inst isDoNotTouch]} continue
+    set clock_driver 0
+    foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+      if {[is_clock_net [$out net]]} { set clock_driver 1 }
+    }
+    if {$clock_driver} continue
+    dict set cells [$db_inst getName] $db_inst
+  }
+  return [dict values $cells]
+}
+
+proc endpoint_slack {name side scene} {
+  set pin [get_pins $name]
+  set worst 1e30
+  foreach path_end [find_timing_paths -to $pin -path_delay $side -scenes $scene -group_path_count 1 \
+                      -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+# one pass over the endpoints of one side
+# side max: setup at SS, cells go faster; side min: hold at FF, slower.
+proc mend {side} {
+  set scene [expr {$side eq "max" ? "slow" : "fast"}]
+  set target [expr {$side eq "max" ? $::setup_margin : $::hold_margin}]
+  set steps [expr {$side eq "max" ? $::faster : $::slower}]
+  set swapped 0
+  set ends [find_timing_paths -path_delay $side -scenes $scene -slack_max $target \
+              -group_path_count 2000 -endpoint_path_count 1]
+  set names [lmap path_end $ends {get_property [get_property $path_end endpoint] full_name}]
+  set paths [lmap path_end $ends {path_cells $path_end}]
+  foreach name $names cells $paths {
+    set slack [endpoint_slack $name $side $scene]
+    foreach inst $cells {
+      if {$slack >= $target} break
+      set master [$inst getMaster]
+      if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavor]} continue
+      if {![dict exists $steps $flavor]} continue
+      set new [flavor_master $master [dict get $steps $flavor]]
+      if {$new eq "NULL" || [$new getWidth] != [$master getWidth]} continue
+      set pins [check_pins $::sta_inst([$inst getName])]
+      record_slacks $pins
+      $inst swapMaster $new
+      set after [endpoint_slack $name $side $scene]
+      if {$after > $slack + 0.05 && [slacks_hold $pins]} {
+        set slack $after
+        incr swapped
+        set name_of_inst [$inst getName]
+        if {![dict exists $::swaps $name_of_inst]} {
+          dict set ::swaps $name_of_inst [$master getName]
+        }
+      } else {
+        $inst swapMaster $master
+      }
+    }
+  }
+  puts [format "%s: %d endpoints under %.1f ps, %d swaps" $side [llength $names] $target $swapped]
+  return $swapped
+}
+
+# original master of every swapped cell, by name
+set swaps [dict create]
+if {$mode eq "func"} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set count [expr {[mend max] + [mend min]}]
+    sta::delays_invalid
+    slack_summary "pass $pass, $mode" {slow fast}
+    if {!$count} break
+  }
+  set output [open $build/vt_swaps.txt w]
+  dict for {name master} $swaps {
+    puts $output "$name $master [[[$block findInst $name] getMaster] getName]"
+  }
+  close $output
+} else {
+  # The functional session's swaps are judged against the database before
+  # them, read from the swap list.
+  set input [open $build/vt_swaps.txt]
+  set listed {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^(\S+) (\S+) (\S+)$} $line -> name old swapped]} { lappend listed $name $old }
+  }
+  close $input
+  foreach {name old} $listed {
+    set inst [$block findInst $name]
+    set new($name) [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster $old]
+  }
+  foreach {name old} $listed {
+    set pins($name) [check_pins $::sta_inst($name)]
+    record_slacks $pins($name)
+  }
+  foreach {name old} $listed { [$block findInst $name] swapMaster $new($name) }
+  set undone 0
+  while {1} {
+    set failed {}
+    foreach {name old} $listed {
+      if {[info exists gone($name)]} continue
+      if {![slacks_hold $pins($name)]} { lappend failed $name }
+    }
+    if {$failed eq ""} break
+    foreach name [lrange $failed 0 4] {
+      foreach pin $pins($name) {
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup < min($::setup_margin, $::original_setup($pin)) || $hold < min($::hold_margin, $::original_hold($pin))} {
+          puts [format "shift: %s undone at %s: setup %s (was %s), hold %s (was %s)" $name [get_full_name $pin] \
+            $setup $::original_setup($pin) $hold $::original_hold($pin)]
+          break
+        }
+      }
+    }
+    foreach name $failed {
+      set inst [$block findInst $name]
+      set old [dict get $listed $name]
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      set gone($name) 1
+      incr undone
+    }
+  }
+  puts "shift: [expr {[llength $listed] / 2}] swaps judged, $undone undone"
+}
+sta::delays_invalid
+slack_summary "after swaps, $mode" {slow fast}
+write_db $::env(ECO_VT_OUT)
+puts "eco_vt $mode: [expr {[clock seconds] - $start}] s"
