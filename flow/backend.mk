@@ -124,11 +124,19 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco_route.sha256 | $(BUILD)/5_3_eco_unrouted.odb
 # -29.0 against -12.0 and -21.7 ps).
 export ECO_VT_SETUP_TARGET := 2
 export ECO_VT_HOLD_TARGET := 2
-$(STAMPS)/eco_vt.sha256: $(STAMPS)/eco_route.sha256 FORCE
-	$(call stamp,flow/eco_vt.tcl flow/vt_parasitics.tcl flow/leakage_common.tcl flow/aggressor_parasitics.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(NUM_CORES),$<)
+# bound on a port register's clock from the mean of core_clk's sinks at SS
+# (ps): sign-off's is 47.05 ps, less a margin for its extraction
+export ECO_VT_PORT_SKEW_PS := 42
+$(STAMPS)/vt_parasitics.sha256: $(STAMPS)/eco_route.sha256 FORCE
+	$(call stamp,flow/vt_parasitics.tcl flow/aggressor_parasitics.tcl $(TIMING_INPUTS),$(NUM_CORES),$<)
 
-$(BUILD)/5_4_vt.odb: $(STAMPS)/eco_vt.sha256 | $(BUILD)/5_3_eco.odb
+$(BUILD)/vt_parasitics/aggressors_late.spef: $(STAMPS)/vt_parasitics.sha256 | $(BUILD)/5_3_eco.odb
 	$(call run,ECO_VT_IN=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/vt_parasitics.tcl,5_4_vt_parasitics)
+
+$(STAMPS)/eco_vt.sha256: $(STAMPS)/vt_parasitics.sha256 FORCE
+	$(call stamp,flow/eco_vt.tcl flow/leakage_common.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(ECO_VT_PORT_SKEW_PS) $(NUM_CORES),$<)
+
+$(BUILD)/5_4_vt.odb: $(STAMPS)/eco_vt.sha256 | $(BUILD)/vt_parasitics/aggressors_late.spef
 	$(call run,ECO_VT_MODE=func ECO_VT_IN=$(BUILD)/5_3_eco.odb ECO_VT_OUT=$(BUILD)/5_4_vt_func.odb \
 	  $(OPENROAD) flow/eco_vt.tcl,5_4_vt_func)
 	$(call run,ECO_VT_MODE=shift ECO_VT_IN=$(BUILD)/5_4_vt_func.odb ECO_VT_OUT=$@ \

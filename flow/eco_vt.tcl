@@ -105,9 +105,134 @@ proc mend {side} {
   return $swapped
 }
 
+# Port skew. Sign-off bounds how far the clock at a register on a port may
+# stand from the mean arrival of core_clk's sinks at SS (5% of the period,
+# 47.05 ps). Close-2's route put the pixel output registers' leaf at 50.2 ps
+# from it. A leaf whose port registers stand over ECO_VT_PORT_SKEW_PS from
+# the mean gets faster flavors on its buffer and then on the buffers above
+# it, one at a time, as long as hold at FF stays at the target.
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+    if {[lsearch [lmap clock [get_property $pin clocks] {get_property $clock name}] core_clk] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    dict set arrivals [get_full_name $pin] $arrival
+  }
+  return $arrivals
+}
+
+# registers next to a port: reached from an input, or reaching an output,
+# through combinational cells only (scan and reset ports, which reach every
+# scan flop and the reset synchronizers, left out)
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(scan_|.*_rst_n$|core_clk$|reg_clk$)} $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list $net]
+    array unset seen
+    while {[llength $todo]} {
+      set net [lindex $todo end]
+      set todo [lrange $todo 0 end-1]
+      if {[info exists seen([$net getName])]} continue
+      set seen([$net getName]) 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+          lappend registers [$inst getName]
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+          if {[$other getNet] ne "NULL"} { lappend todo [$other getNet] }
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc mend_port_skew {} {
+  set bound $::env(ECO_VT_PORT_SKEW_PS)
+  set ports [port_registers]
+  puts "port skew: [llength $ports] port registers"
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set arrivals [clock_arrivals]
+    set sum 0.0
+    foreach value [dict values $arrivals] { set sum [expr {$sum + $value}] }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    # the leaf nets of the port registers over the bound
+    set late [dict create]
+    set worst 0.0
+    foreach register $ports {
+      set clock_pin [get_pins -quiet $register/CLK]
+      if {$clock_pin eq ""} continue
+      set name [get_full_name $clock_pin]
+      if {![dict exists $arrivals $name]} continue
+      set skew [expr {[dict get $arrivals $name] - $mean}]
+      set worst [expr {max($worst, abs($skew))}]
+      if {$skew > $bound} {
+        dict set late [get_full_name [get_nets -of_objects $clock_pin]] 1
+      }
+    }
+    puts [format "port skew, round %d: mean %.1f ps, worst port register %.1f ps from it, %d leaves over %.1f ps" \
+      $round $mean $worst [dict size $late] $bound]
+    if {![dict size $late]} break
+    foreach net_name [dict keys $late] {
+      # the first buffer up the tree from this leaf that has a faster flavor
+      set net [$block findNet $net_name]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} break
+        set master [$driver getMaster]
+        set faster_master "NULL"
+        if {[regexp {_ASAP7_75t_(L|R)$} [$master getName] -> flavor]} {
+          set faster_master [flavor_master $master [dict get {R L L SL} $flavor]]
+        }
+        if {$faster_master ne "NULL" && [$faster_master getWidth] == [$master getWidth]} {
+          # The tree's buffers are marked dont_touch against resizing; the
+          # mark is lifted for the swap alone.
+          set touch [$driver isDoNotTouch]
+          $driver setDoNotTouch 0
+          set before_hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+          $driver swapMaster $faster_master
+          set after_hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+          if {$after_hold < min($::hold_margin, $before_hold)} {
+            $driver swapMaster $master
+            puts "port skew: [$driver getName] kept, hold at FF would go to [format %.1f $after_hold] ps"
+          } else {
+            if {![dict exists $::swaps [$driver getName]]} { dict set ::swaps [$driver getName] [$master getName] }
+            incr swapped
+            puts "port skew: [$driver getName] [$master getName] -> [$faster_master getName]"
+          }
+          $driver setDoNotTouch $touch
+          break
+        }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+        }
+      }
+    }
+  }
+  return $swapped
+}
+
 # original master of every swapped cell, by name
 set swaps [dict create]
 if {$mode eq "func"} {
+  mend_port_skew
   for {set pass 1} {$pass <= 3} {incr pass} {
     set count [expr {[mend max] + [mend min]}]
     sta::delays_invalid
