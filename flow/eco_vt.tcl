@@ -253,6 +253,12 @@ if {$mode eq "func"} {
     if {[regexp {^(\S+) (\S+) (\S+)$} $line -> name old swapped]} { lappend listed $name $old }
   }
   close $input
+  # the tree's buffers among them carry dont_touch, lifted while judged
+  foreach {name old} $listed {
+    set inst [$block findInst $name]
+    set touch($name) [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+  }
   foreach {name old} $listed {
     set inst [$block findInst $name]
     set new($name) [$inst getMaster]
@@ -290,6 +296,7 @@ if {$mode eq "func"} {
       incr undone
     }
   }
+  foreach {name old} $listed { [$block findInst $name] setDoNotTouch $touch($name) }
   puts "shift: [expr {[llength $listed] / 2}] swaps judged, $undone undone"
 }
 sta::delays_invalid
