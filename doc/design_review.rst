@@ -162,13 +162,12 @@ Second review
        database of run route-2 it failed with setup -15.8 ps at SS and hold
        -3.8 ps at FF (-9.8 and -1.8 ps without the wires). The ECO on the
        routed database repairs against the same parasitics. On the final
-       database of run close-1b, which is not signed off, it fails with
-       setup -17.0 ps at SS and hold -29.0 ps at FF, where sign-off without
-       the wires reads -12.0 and -21.7 ps: the ECO's route moved clock
-       trunks after the ECO had timed them (runs/close-1.rst). The leakage
-       ECO on that database times against the same parasitics and left
-       setup at -17.0 ps and hold at FF at -20.2 ps. No closed database has
-       been checked yet
+       database of run close-1b, which is not signed off, it failed with
+       setup -17.0 ps at SS and hold -29.0 ps at FF. On the closed database
+       of run close-2b (SIGNOFF PASS) it passes: setup +12.0 ps at SS and
+       hold +2.6 ps at FF with the wires, +19.0 and +4.7 ps without
+       (runs/close-2.rst). The swap ECO of close-2 mends against the same
+       parasitics. The leakage ECO's run on close-2b is not yet recorded
    * - S5
      - medium
      - Limiting the step to 4 shows only part of the crop when a window is

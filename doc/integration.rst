@@ -318,11 +318,11 @@ without a via, because the block owns M6 below it and M8 above it.
 The block is timed with a wire of that width on every reserved track over the
 full die height, as described in the specification, section Timing on the
 reserved tracks. The coupling to those wires is counted twice for setup at SS
-and not at all for hold. The check (``make m7-aggressors``) has not yet run
-on a closed database. On the routed database of run route-2 it gave a setup
-slack of -15.8 ps at SS and a hold slack of -3.8 ps at FF, and on the final
-database of run close-1b, which is not signed off, -17.0 ps and -29.0 ps.
-The ECO of run close-1 repairs against the same parasitics.
+and not at all for hold. On the closed database of run close-2b
+the check (``make m7-aggressors``) gives a setup slack of +12.0 ps at SS and a
+hold slack of +2.6 ps at FF (+19.0 and +4.7 ps without the wires). On the
+routed database of run route-2 it gave -15.8 ps and -3.8 ps. The ECOs of runs
+close-1 and close-2 repair against the same parasitics.
 
 Clocks and port timing
 ----------------------
@@ -441,14 +441,14 @@ Power and IR drop
 
 Power is taken from the sign-off run at TT (0.7 V, 25 C) with extracted
 parasitics, on the activity of the testbench's workload run (verification
-plan, section Testbench runs) at the 941 ps clock. No closed database has
-been signed off yet. The last sign-off run, close-1b, gave the following;
-route-2's figures were within 0.2 mW of these.
+plan, section Testbench runs) at the 941 ps clock, from the sign-off run of
+the closed database, close-2b; route-2's figures were within 0.2 mW of
+these.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure at TT (run close-1b)
+   * - figure at TT (run close-2b)
      - mW
    * - total power, SRAMs included
      - 45.4
@@ -457,7 +457,7 @@ route-2's figures were within 0.2 mW of these.
    * - clock network
      - 6.5
    * - leakage
-     - 1.282
+     - 1.283
 
 The leakage-recovery ECO, tried on route-2's database, took leakage at TT
 to 1.128 mW. On close-1b's database it took leakage at SS from 2.491 to
@@ -476,11 +476,11 @@ the two levels. At TT each share is 1%, or 7.0 mV.
      - top-level share
    * - ``VDD``
      - 1% (7.0 mV)
-     - 0.56% (route-2); 0.58% on the worse rail (close-1b)
+     - 0.56% (route-2); 0.58% on the worse rail (close-2b)
      - 1% (7.0 mV)
    * - ``VSS``
      - 1% (7.0 mV)
-     - 0.54% (route-2); 0.58% on the worse rail (close-1b)
+     - 0.54% (route-2); 0.58% on the worse rail (close-2b)
      - 1% (7.0 mV)
 
 The block's share is its drop from the M9 supply pins to the cells. It is
@@ -492,8 +492,8 @@ copies and the rest of the chip draw their current. It must also keep the
 pins of one copy close to one another, because the block's figure takes them
 as one source. The block's sign-off limit is the whole 2%, so its 1% share is
 held by the measured figure above and not by the sign-off verdict. The power
-grid of run close-1 is that of route-2; sign-off gave the drop of close-1b
-on its worse rail only.
+grid of runs close-1 and close-2 is that of route-2; sign-off gave the drop
+of close-2b on its worse rail only.
 
 Estimates
 ---------

@@ -184,6 +184,28 @@ that changed the design.
      - 117,283
      -
 
+   * - close-2 (ECO again, route of the whole die, swap ECO, sign-off)
+     - 882e373
+     - sign-off run, SIGNOFF FAIL (clocks: port skew)
+     - +19.2
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (router, sign-off and deck)
+     - 117,283
+     -
+
+   * - close-2b (swap ECO with port skew, sign-off)
+     - c8b30e8
+     - sign-off run, SIGNOFF PASS
+     - +19.2
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (router, sign-off and deck)
+     - 117,283
+     -
+
 Records
 -------
 
@@ -196,3 +218,4 @@ Records
 * :doc:`eco-1` (repairs on the routed database in both modes; its detailed route did not fit in memory)
 * :doc:`drt-memory` (the detailed router's memory against thread count and allocator)
 * :doc:`close-1` (closure flow: balanced clocks, shift hold, margins, ECO with the reserved tracks filled)
+* :doc:`close-2` (the whole die routed again after the ECO, the swap ECO, port skew, SIGNOFF PASS)

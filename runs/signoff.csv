@@ -10,11 +10,11 @@ wte,die_area_um2,40674.7
 wte,excepted_endpoints,174
 wte,exceptions,9
 wte,fetch_limited_rate,3000
-wte,hold_slack_ns,-0.021657
+wte,hold_slack_ns,0.004933
 wte,max_delays_ns,0.941
 wte,period_ns,0.941
-wte,power_mw,45.447
-wte,setup_slack_ns,-0.011972
+wte,power_mw,45.3962
+wte,setup_slack_ns,0.019169
 wte,synth_cells,103015
 wte,timed_endpoints,89979
-wte,wire_length_um,557783
+wte,wire_length_um,559947

@@ -10,48 +10,47 @@ are programmed as two keyframes over a register port on its own clock, and the
 engine interpolates between them at every frame sync. The block is a flat
 ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 
-![routed layout of run close-1b, after the leakage-recovery ECO](doc/layout.png)
+![routed layout of run close-2b, the closed database (make finish; build/wte/final.png)](doc/layout.png)
 
-The layout is not signed off. The RTL is frozen at commit f52af85. Run
-close-1 rebuilt the layout from its placement with the closure flow: the
-clock tree balances reg_clk to core_clk and keeps its leaves at their
-registers, hold is repaired in the shift mode as well as the functional one,
-setup and hold are repaired to margins derived in the specification, and an
-ECO on the routed database times every path with the reserved M7 tracks
-filled, mends slow clock leaves and branches, splits nets over the slew
-margin, and routes what it changed with every other net held
-(runs/close-1.rst). Its first sign-off run (close-1a, commit c2c1700) passed
-slack in both modes at every corner (setup +18.7 ps, hold +0.8 ps) and
-failed electrical, clocks, drc, routing and gatesim; those causes were fixed,
-and the second run (close-1b, commit a0b321e), recorded in
-`runs/signoff.csv`, passes 24 checks and ends SIGNOFF FAIL on slack, clocks,
-drc and routing. All four come from the ECO's held route: its later rounds
-rerouted clock trunks onto M2 and M3, and the router's own checks, with the
-other nets held, missed corner spacing that sign-off's check of the whole
-die finds between routed and held nets. `signoff/pending` gives each with
-its figures.
+The closed database of run close-2b (commit c8b30e8) is signed off:
+`signoff run signoff/wte.toml --record` ends SIGNOFF PASS in func and shift
+at SS, TT and FF (runs/signoff.csv), and the project's own checks pass. The
+RTL is frozen at commit f52af85. Run close-1 rebuilt the layout from its
+placement with the closure flow: the clock tree balances reg_clk to
+core_clk and keeps its leaves at their registers, hold is repaired in the
+shift mode as well as the functional one, setup and hold are repaired to
+margins derived in the specification, and an ECO on the routed database
+times every path with the reserved M7 tracks filled, mends slow clock
+leaves and branches and splits nets over the slew margin
+(runs/close-1.rst). Close-1 routed the ECO's nets with every other net held,
+which moved clock trunks and left corner spacing violations against the
+held wires; run close-2 routes the whole die again after the ECO and mends
+what that route leaves by flavor swaps alone: three hold cells and six
+clock leaf buffers of the pixel output and fetch_space registers, for the
+port skew (runs/close-2.rst). The leakage-recovery ECO on that database and
+its own sign-off configuration are listed under Status.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps, WNS >= 0 | WNS -12.0 ps, TNS -21.7 ps (4 endpoints), extracted; close-1a +18.7 ps | close-1b at a0b321e |
-| hold in func at SS, TT and FF | >= 0 | +10.4 / -1.9 / -21.7 ps (73 endpoints at FF); close-1a +0.8 ps worst | close-1b at a0b321e |
-| hold in shift at SS, TT and FF | >= 0 | +10.4 / -1.9 / -21.7 ps; route-2 had -195.7 ps at SS | close-1b at a0b321e |
-| clock pin slew at TT | <= 60 ps | 88.5 ps, 37 of 17,498 pins over; close-1a 60.6 ps at one pin | close-1b at a0b321e |
-| core_clk port skew | <= 47.1 ps | 86.4 ps at SS, 50 of 543 port registers over | close-1b at a0b321e |
-| throughput, four layers at 1:1, times LAYERS | >= 3,000 | 750 x 4 = 3,000 | close-1b sign-off bench |
-| throughput, one layer at 1:1 | >= 1,000 | 1,000 | close-1b sign-off bench |
+| core clock at SS, 0.63 V, 100 C | 941 ps, WNS >= 0 | WNS +19.2 ps, TNS 0, extracted | close-2b at c8b30e8 |
+| hold in func at SS, TT and FF | >= 0 | +22.6 / +11.2 / +4.9 ps | close-2b at c8b30e8 |
+| hold in shift at SS, TT and FF | >= 0 | +22.6 / +11.2 / +4.9 ps; route-2 had -195.7 ps at SS | close-2b at c8b30e8 |
+| clock pin slew at TT | <= 60 ps | 49.4 ps worst | close-2b at c8b30e8 |
+| core_clk port skew | <= 47.05 ps | passed (close-2: 50.2 ps at 43 of 543 port registers; the swap ECO's own reading 51.7 -> 41.3 ps) | close-2b at c8b30e8 |
+| throughput, four layers at 1:1, times LAYERS | >= 3,000 | 750 x 4 = 3,000 | close-2b sign-off bench |
+| throughput, one layer at 1:1 | >= 1,000 | 1,000 | close-2b sign-off bench |
 | latency, position counter to output register | <= 20 cycles | 17 (RTL assertion) | bench at f52af85 |
 | commit after frame sync | <= 1,000 cycles | 662 worst case | RTL assertion, bench |
-| size | about 50,000 cells; sign-off bar 150,000 | 103,015 synthesized (sign-off's count), 117,283 placed | close-1b at a0b321e |
-| utilization at floorplan | 54% | 54.00% (core 241.43 x 161.19 um, own check); 62.4% final (sign-off) | close-1b at a0b321e |
-| SLVT share at every stage | <= 32% | 14.63% after synthesis, 10.13% final (own check) | close-1b at a0b321e |
-| coverage | lines and branches >= 90% | 100% of lines, 99.7% of branches | close-1b sign-off |
-| routing | no overflow, no DRC violation | no overflow; router 0 violations; sign-off: 581 router-rule corner spacing violations, 179 deck markers (M2.S.6, M3.S.6) | close-1b at a0b321e |
-| static IR drop per rail | <= 2% | 0.58%, fed over the grid's M9 pins | close-1b at a0b321e |
-| power at TT | (reported) | 45.45 mW, leakage 1.282 mW | close-1b at a0b321e |
-| timing with the reserved M7 tracks filled | WNS >= 0 | setup -17.0 ps at SS, hold -29.0 ps at FF (own check) | close-1b at a0b321e |
+| size | about 50,000 cells; sign-off bar 150,000 | 103,015 synthesized (sign-off's count), 117,283 placed | close-2b at c8b30e8 |
+| utilization at floorplan | 54% | 54.00% (core 241.43 x 161.19 um, own check); 62.4% final (sign-off) | close-2b at c8b30e8 |
+| SLVT share at every stage | <= 32% | 14.63% after synthesis, 10.14% final (own check) | close-2b at c8b30e8 |
+| coverage | lines and branches >= 90% | 100% of lines, 99.7% of branches | close-2b sign-off |
+| routing | no overflow, no DRC violation | no overflow; router 0 violations; sign-off router-rule check of the whole die 0, deck 0 in the drawn windows | close-2b at c8b30e8 |
+| static IR drop per rail | <= 2% | 0.58%, fed over the grid's M9 pins | close-2b at c8b30e8 |
+| power at TT | (reported) | 45.40 mW, leakage 1.283 mW | close-2b at c8b30e8 |
+| timing with the reserved M7 tracks filled | WNS >= 0 | setup +12.0 ps at SS, hold +2.6 ps at FF (own check) | close-2b at c8b30e8 |
 | RVT after the leakage ECO | >= 30% | 89.52% of cells, SLVT 3.36%; leakage at TT 1.282 -> 1.127 mW (sign-off), at SS 2.491 -> 1.642 mW, on close-1b's database, not a closed one | leakage ECO at a0b321e |
 
 ## RTL freeze
@@ -96,43 +95,42 @@ database (`make eco`) times every path with the reserved M7 tracks filled,
 mends slow clock leaves and registers on slow clock branches, splits nets
 over 290 ps of slew, repairs setup with sizing and one clock buffer of
 useful skew where sizing stops, repairs hold, and unroutes the nets it
-changed. Its detailed route holds every other net, with the router's
-patches, as fixed special wires, because the router otherwise routes the
-whole die again; the nets around each violation left are routed again in
-the next round, with box guides, and the last of four rounds runs 16
-passes. On close-1b the rounds went from 1,707 nets to no violation in four
-rounds. The finish stage reads the ECO's database and renames nets that
+changed. Close-1 then routed only those nets, holding every other net as
+fixed special wires; the router does not check corner spacing against such
+wires, and the later rounds rerouted clock trunks on M2 and M3, which gave
+all four of close-1b's sign-off failures. Since run close-2 the route after
+the ECO destroys every signal wire and routes the whole die again on its
+guides, as the main route does (runs/close-2.rst), and a timing ECO by
+flavor swaps alone (`flow/eco_vt.tcl`, no new wire) mends what that route
+leaves, timed with the reserved M7 tracks filled, in the functional mode and
+checked again in the shift mode. The finish stage reads the swap ECO's database and renames nets that
 share a cell's name.
 
-What the sign-off runs of close-1 found, and what was done:
+What the sign-off runs of close-1 and close-2 found, and what was done:
 
 | run | failed | cause | fix |
 |---|---|---|---|
 | close-1a | electrical: one 82-load net at 367 ps of slew at FF | no slew check on extracted parasitics | ECO splits nets over 290 ps |
 | close-1a | clocks: one register clock pin at 60.6 ps at TT | register on a branch net, not a leaf | ECO gives it a clock buffer |
 | close-1a | gatesim: random start 3 | the bench judged pixels one edge after core_rst_n fell | bench judges them once the reset has acted |
-| close-1a, close-1b | drc, routing: corner spacing | the router's checks, with the other nets held, miss corner spacing to them; holding the router's patches too did not change it | open |
-| close-1b | slack, clocks: hold -21.7 ps at FF, setup -12.0 ps, clock slew 88.5 ps, port skew 86.4 ps | rounds 3 and 4 rerouted clock trunks without their rule, on M2 and M3 | open |
+| close-1a, close-1b | drc, routing: corner spacing | the router's checks, with the other nets held, miss corner spacing to them; holding the router's patches too did not change it | close-2: the whole die is routed again after the ECO; 0 in both |
+| close-1b | slack, clocks: hold -21.7 ps at FF, setup -12.0 ps, clock slew 88.5 ps, port skew 86.4 ps | rounds 3 and 4 rerouted clock trunks without their rule, on M2 and M3 | close-2: trunks routed with their rule and guides; slack and clock slew pass |
+| close-2 | clocks: core_clk port skew 50.2 ps at SS against 47.05 ps, pixel output and fetch_space leaves | the route's leaves of those registers stood about 50 ps after the mean | close-2b: six leaf buffers to SLVT in the swap ECO; SIGNOFF PASS |
 
 The leakage-recovery ECO (`make leakage`, `signoff/wte_eco.toml`) ran on
 close-1b's final database, which is not a closed one: 28,396 flavor swaps
 (58 undone because the cell would drive a pin over 310 ps of slew), RVT
-89.52% and SLVT 3.36% of cells, leakage at SS from 2.491 to 1.642 mW, with
-setup at SS unchanged (-12.1 ps) and hold at FF better (-25.8 to -17.2 ps).
-Its sign-off run (`signoff run signoff/wte_eco.toml`, not recorded) passed
-25 checks, frozen (26 of 26) and the goal among them (leakage at TT 1.127 mW
-against close-1b's 1.282 mW, bar 1.275 mW), and failed slack, clocks, drc
-and routing with close-1b, and record. The hand-off views (`make views`)
-and the timing reports (`make timing-reports`) were not run on it.
+89.52% and SLVT 3.36% of cells, leakage at SS from 2.491 to 1.642 mW, and
+its sign-off run passed frozen (26 of 26) and the leakage goal but failed
+with close-1b's timing and spacing. It is being run again on close-2b's
+closed database; its figures and sign-off run are not yet in this README.
 
-Open: the four checks of `signoff/pending` (slack, clocks, drc, routing of
-close-1b) and the M7 aggressor check (setup -17.0 ps at SS, hold -29.0 ps at
-FF on close-1b), all from the ECO's held route (runs/close-1.rst, Not
-finished, gives the next steps); the leakage ECO's sign-off run on a closed
-database; the hand-off views, timing reports and the integration notes'
-figures of a closed database; `make signoff` as one command and `signoff
-run --release` on both configurations (close-1b's sign-off run and the own
-checks were run as the separate commands that `make signoff` runs). The IR
+Open: the leakage ECO and its sign-off run on the closed database;
+`signoff run --release` on both configurations; the hand-off views
+(`make views`) and timing reports (`make timing-reports`) of the ECO
+database and the integration notes' figures from them; `make signoff` as
+one command (close-2b's sign-off run and the own checks were run as the
+separate commands that `make signoff` runs). The IR
 check feeds each rail over all the grid's M9 pins, which is optimistic
 beside bumps at a pitch. The crossings check takes `scan_en` as 0, so scan
 paths between the clocks rest on the scan shift simulation and the shift
@@ -168,7 +166,7 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | `make ci-early` | `signoff run --early` on the placed database |
 | `make ci-floorplan` | the floorplan and scan target check |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, fill and GDS |
-| `make eco` | ECO on the routed database in both modes, timed with the reserved M7 tracks filled, and the detailed route of the nets it changed with every other net held |
+| `make eco` | ECO on the routed database in both modes, timed with the reserved M7 tracks filled, the detailed route of the whole die again, and the timing ECO by flavor swaps |
 | `make signoff` | every stage through the GDS and the leakage-recovery ECO, then the full `signoff run` of both configurations beside the project's own checks; fails unless both end SIGNOFF PASS and every check passes |
 | `make leakage`, `make leakage-checks` | the leakage-recovery ECO on the closed database, its GDS, and its Vt mix and reserved-track timing |
 | `make views` | hand-off views of the leakage ECO's database: Liberty at SS, TT and FF, SPEF, abstract LEF, GDS, netlist and SDC |
