@@ -47,8 +47,11 @@ $(LEAKAGE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(KLAYOUT_LEFS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(LEAKAGE)
 
-# streamed and checked as the closed database's GDS
-$(LEAKAGE)/final.gds: $(LEAKAGE)/final.def $(LEAKAGE)/klayout.lyt flow/check_gds.py
+# streamed and checked as the closed database's GDS; it depends on the database,
+# which the apply step writes with the DEF, since make does not look again at
+# the time of a DEF that has no recipe of its own (the GDS of a rerun was left
+# from the run before)
+$(LEAKAGE)/final.gds: $(LEAKAGE)/final.odb $(LEAKAGE)/klayout.lyt flow/check_gds.py
 	$(call run,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=wte -rd in_def=$(realpath $(LEAKAGE))/final.def \
 	  -rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(LEAKAGE)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,8_leakage_gds)

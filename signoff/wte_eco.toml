@@ -22,7 +22,8 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
 reason = "the leakage-recovery ECO swaps the threshold-voltage flavor of cells in place"
 
 # leakage at TT below that of the closed database (sign-off's power check:
-# 1.2825 mW on close-1a's final database); the bar stands below it
+# 1.2827 mW on close-2b's final database, 1.2825 mW on close-1a's); the bar
+# stands below both
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.275
