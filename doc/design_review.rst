@@ -7,6 +7,14 @@ changed to remove it. The last column names the test or run that covers the
 finding in this repository. Bench runs are the plusargs entries of
 ``design.json`` (``test=NAME``).
 
+On the closed design, the sign-off run of close-2b (SIGNOFF PASS,
+runs/close-2.rst) passed all its 28 checks, among them the bench runs (16
+of 16 items), the gate-level runs on the final netlist (24 of 24), mutants,
+coverage, crossings, clocks, slack and electrical, and the project's own
+checks (four-state, scan shift, utilization, M7 tracks, M7
+aggressors, Vt mix) passed on its final database. ``make bench-layers3``
+(R10) and ``signoff run --early`` (R9) were not run again on it.
+
 First review
 ------------
 
