@@ -459,9 +459,10 @@ these.
    * - leakage
      - 1.283
 
-The leakage-recovery ECO, tried on route-2's database, took leakage at TT
-to 1.128 mW. On close-1b's database it took leakage at SS from 2.491 to
-1.642 mW; its power at TT was not signed off.
+The leakage-recovery ECO on close-2b's database, the hand-off database, took
+leakage at TT from 1.283 to 1.120 mW and total power at TT to 44.81 mW
+(sign-off run of ``signoff/wte_eco.toml``), and leakage at SS, 100 C, from
+2.492 to 1.604 mW (the ECO's report).
 
 The specification allows a static drop of 2% of the supply on each rail. The
 drops of the top level and the block add, so the 2% is split equally between

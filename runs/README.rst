@@ -206,6 +206,17 @@ that changed the design.
      - 117,283
      -
 
+   * - close-2b leakage ECO (sign-off of wte_eco)
+     - c83e2f1
+     - sign-off run, SIGNOFF PASS
+     - +5.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 (unchanged wires)
+     - 117,283
+     -
+
 Records
 -------
 

@@ -204,3 +204,52 @@ Own checks on close-2b's final database: four-state, scan shift (eight
 chains), utilization (54.00%), M7 tracks, M7 aggressors (setup +12.0 ps at
 SS and hold +2.6 ps at FF with the tracks filled) and the Vt mix at all ten
 stages (SLVT 10.14% final) pass.
+
+Leakage-recovery ECO on close-2b
+--------------------------------
+
+``make leakage`` on close-2b's final database (4 threads, 52 min with the
+sign-off run beside it): 36,256 candidates, 7,925 swapped in bulk (more than
+150 ps of setup slack) and 21,744 one at a time, 29,613 kept after the
+functional check (56 undone for slew over 310 ps, none for slack) and the
+shift check (none undone). Timing is the ECO's own, with the reserved M7
+tracks filled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closed (close-2b)
+     - after the ECO
+   * - LVT / RVT / SLVT, % of cells
+     - 23.21 / 66.66 / 10.14
+     - 6.58 / 90.44 / 2.97
+   * - leakage at SS, 100 C (mW, cells and SRAMs)
+     - 2.492
+     - 1.604
+   * - leakage at SS of the standard cells (mW)
+     - 1.461
+     - 0.573
+   * - setup at SS, tracks filled (ps)
+     - +12.0
+     - +5.0
+   * - hold at FF, tracks filled (ps)
+     - +2.6
+     - +5.7
+
+Swaps: LVT to RVT 21,212, SLVT to RVT 6,684, SLVT to LVT 1,717. The GDS of
+the ECO database was streamed and checked (570,761 cell instances, no
+error); a rerun of ``make leakage`` had first left the GDS of the run
+before, since make did not look again at the DEF that the apply step
+rewrites, and the GDS now depends on the database. ``make leakage-checks``:
+RVT 90.44% (floor 30%), SLVT 2.97%, M7 aggressors pass (setup +5.0 ps at
+SS, hold +5.7 ps at FF with the tracks filled).
+
+Its sign-off run, ``signoff run signoff/wte_eco.toml -j 9 --record``
+(commit c83e2f1, 38 min), recorded beside close-2b's in
+``runs/signoff.csv``: **SIGNOFF PASS**, 29 checks passed (n/a: antenna,
+rebuilt, levels, faults, record), frozen 26 of 26 against close-2b's final
+database, goals 4 of 4 (leakage at TT 1.120 mW against close-2b's 1.283 mW,
+bar 1.275 mW). Setup at SS +5.4 ps, TT +177.3, FF +256.3 ps (func); hold
++28.7 / +15.1 / +6.7 ps (func), +28.7 / +14.2 / +6.7 ps (shift); clock
+pin slew 48.9 ps; power at TT 44.81 mW; IR drop 0.58%.

@@ -10,7 +10,7 @@ are programmed as two keyframes over a register port on its own clock, and the
 engine interpolates between them at every frame sync. The block is a flat
 ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 
-![routed layout of run close-2b, the closed database (make finish; build/wte/final.png)](doc/layout.png)
+![routed layout of run close-2b after the leakage-recovery ECO (make picture)](doc/layout.png)
 
 The closed database of run close-2b (commit c8b30e8) is signed off:
 `signoff run signoff/wte.toml --record` ends SIGNOFF PASS in func and shift
@@ -27,8 +27,10 @@ which moved clock trunks and left corner spacing violations against the
 held wires; run close-2 routes the whole die again after the ECO and mends
 what that route leaves by flavor swaps alone: three hold cells and six
 clock leaf buffers of the pixel output and fetch_space registers, for the
-port skew (runs/close-2.rst). The leakage-recovery ECO on that database and
-its own sign-off configuration are listed under Status.
+port skew (runs/close-2.rst). The leakage-recovery ECO on that database
+(29,613 flavor swaps, RVT 90.44% of cells, leakage at TT 1.283 to 1.120 mW)
+is signed off too: `signoff run signoff/wte_eco.toml --record` ends SIGNOFF
+PASS, its frozen check (26 of 26) among them.
 
 ## Targets and results
 
@@ -51,7 +53,7 @@ its own sign-off configuration are listed under Status.
 | static IR drop per rail | <= 2% | 0.58%, fed over the grid's M9 pins | close-2b at c8b30e8 |
 | power at TT | (reported) | 45.40 mW, leakage 1.283 mW | close-2b at c8b30e8 |
 | timing with the reserved M7 tracks filled | WNS >= 0 | setup +12.0 ps at SS, hold +2.6 ps at FF (own check) | close-2b at c8b30e8 |
-| RVT after the leakage ECO | >= 30% | 89.52% of cells, SLVT 3.36%; leakage at TT 1.282 -> 1.127 mW (sign-off), at SS 2.491 -> 1.642 mW, on close-1b's database, not a closed one | leakage ECO at a0b321e |
+| RVT after the leakage ECO | >= 30% | 90.44% of cells, SLVT 2.97% (own check); leakage at TT 1.283 -> 1.120 mW (sign-off), at SS 2.492 -> 1.604 mW (ECO) | leakage ECO of close-2b, wte_eco sign-off at c83e2f1 |
 
 ## RTL freeze
 
@@ -117,20 +119,31 @@ What the sign-off runs of close-1 and close-2 found, and what was done:
 | close-1b | slack, clocks: hold -21.7 ps at FF, setup -12.0 ps, clock slew 88.5 ps, port skew 86.4 ps | rounds 3 and 4 rerouted clock trunks without their rule, on M2 and M3 | close-2: trunks routed with their rule and guides; slack and clock slew pass |
 | close-2 | clocks: core_clk port skew 50.2 ps at SS against 47.05 ps, pixel output and fetch_space leaves | the route's leaves of those registers stood about 50 ps after the mean | close-2b: six leaf buffers to SLVT in the swap ECO; SIGNOFF PASS |
 
-The leakage-recovery ECO (`make leakage`, `signoff/wte_eco.toml`) ran on
-close-1b's final database, which is not a closed one: 28,396 flavor swaps
-(58 undone because the cell would drive a pin over 310 ps of slew), RVT
-89.52% and SLVT 3.36% of cells, leakage at SS from 2.491 to 1.642 mW, and
-its sign-off run passed frozen (26 of 26) and the leakage goal but failed
-with close-1b's timing and spacing. It is being run again on close-2b's
-closed database; its figures and sign-off run are not yet in this README.
+The leakage-recovery ECO (`make leakage`, `signoff/wte_eco.toml`) on
+close-2b's closed database swapped 29,613 cells to lower-leakage flavors of
+the same size (LVT to RVT 21,212, SLVT to RVT 6,684, SLVT to LVT 1,717; 56
+undone for slew), judged at SS and FF with the reserved M7 tracks filled in
+both modes. Its sign-off run (`signoff run signoff/wte_eco.toml -j 9
+--record`, 38 min) ends SIGNOFF PASS, 29 checks: frozen 26 of 26 against
+the closed database (ports, logic, clock tree, placement, pins, outline and
+every metal and via layer), the goal (leakage at TT 1.120 mW against the
+closed 1.283 mW, bar 1.275 mW), setup +5.4 ps at SS and hold +6.7 ps at FF.
 
-Open: the leakage ECO and its sign-off run on the closed database;
-`signoff run --release` on both configurations; the hand-off views
-(`make views`) and timing reports (`make timing-reports`) of the ECO
-database and the integration notes' figures from them; `make signoff` as
-one command (close-2b's sign-off run and the own checks were run as the
-separate commands that `make signoff` runs). The IR
+| figure | closed (close-2b) | after the leakage ECO | source |
+|---|---|---|---|
+| LVT / RVT / SLVT, % of cells | 23.21 / 66.66 / 10.14 | 6.58 / 90.44 / 2.97 | own check (vt-mix) |
+| leakage at TT, 25 C | 1.283 mW | 1.120 mW | sign-off power on the workload |
+| leakage at SS, 100 C | 2.492 mW | 1.604 mW | the ECO's report |
+| total power at TT | 45.40 mW | 44.81 mW | sign-off |
+| setup at SS / hold at FF | +19.2 / +4.9 ps | +5.4 / +6.7 ps | sign-off |
+| same, reserved M7 tracks filled | +12.0 / +2.6 ps | +5.0 / +5.7 ps | own check (m7-aggressors) |
+
+Open: `signoff run --release` on both configurations (not yet run to its
+end at this commit); the hand-off views (`make views`)
+and timing reports (`make timing-reports`) of the ECO database and the
+integration notes' figures from them; `make signoff` as one command (the
+sign-off runs and own checks were run as the separate commands that `make
+signoff` runs). The IR
 check feeds each rail over all the grid's M9 pins, which is optimistic
 beside bumps at a pitch. The crossings check takes `scan_en` as 0, so scan
 paths between the clocks rest on the scan shift simulation and the shift
