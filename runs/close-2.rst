@@ -253,3 +253,14 @@ database, goals 4 of 4 (leakage at TT 1.120 mW against close-2b's 1.283 mW,
 bar 1.275 mW). Setup at SS +5.4 ps, TT +177.3, FF +256.3 ps (func); hold
 +28.7 / +15.1 / +6.7 ps (func), +28.7 / +14.2 / +6.7 ps (shift); clock
 pin slew 48.9 ps; power at TT 44.81 mW; IR drop 0.58%.
+
+Release runs
+------------
+
+``signoff run signoff/wte.toml -j 6 --release --out
+build/signoff/wte_release`` on close-2b's database, at commit c83e2f1's
+flow and close-2b's record: **SIGNOFF PASS**, 29 checks passed, the record
+check among them (21 of 21 figures equal to ``runs/signoff.csv``); not
+applicable: frozen, antenna, rebuilt, levels, faults. The release run of
+``signoff/wte_eco.toml`` was started after it; its result is not in this
+record unless a line below gives it.
