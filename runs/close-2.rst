@@ -261,6 +261,7 @@ Release runs
 build/signoff/wte_release`` on close-2b's database, at commit c83e2f1's
 flow and close-2b's record: **SIGNOFF PASS**, 29 checks passed, the record
 check among them (21 of 21 figures equal to ``runs/signoff.csv``); not
-applicable: frozen, antenna, rebuilt, levels, faults. The release run of
-``signoff/wte_eco.toml`` was started after it; its result is not in this
-record unless a line below gives it.
+applicable: frozen, antenna, rebuilt, levels, faults. ``signoff run
+signoff/wte_eco.toml -j 8 --release --out build/signoff/wte_eco_release``
+on the leakage ECO's database: **SIGNOFF PASS**, 30 checks passed, frozen
+and record among them; not applicable: antenna, rebuilt, levels, faults.

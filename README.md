@@ -138,9 +138,10 @@ closed 1.283 mW, bar 1.275 mW), setup +5.4 ps at SS and hold +6.7 ps at FF.
 | setup at SS / hold at FF | +19.2 / +4.9 ps | +5.4 / +6.7 ps | sign-off |
 | same, reserved M7 tracks filled | +12.0 / +2.6 ps | +5.0 / +5.7 ps | own check (m7-aggressors) |
 
-`signoff run signoff/wte.toml --release` on close-2b passes (29 checks,
-the record among them). Open: the release run of `signoff/wte_eco.toml`
-(not yet run to its end at this commit); the hand-off views (`make views`)
+`signoff run --release` passes on both configurations: `signoff/wte.toml`
+on close-2b (29 checks, the record among them) and `signoff/wte_eco.toml`
+on the leakage ECO's database (30 checks, frozen and record among them).
+Open: the hand-off views (`make views`)
 and timing reports (`make timing-reports`) of the ECO database and the
 integration notes' figures from them; `make signoff` as one command (the
 sign-off runs and own checks were run as the separate commands that `make
