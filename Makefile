@@ -103,6 +103,26 @@ $(STAMPS)/place.sha256: $(STAMPS)/scan.sha256 FORCE
 $(BUILD)/3_3_place.odb: $(STAMPS)/place.sha256 | $(BUILD)/3_2_scan.odb
 	$(call run,$(OPENROAD) flow/detail_place.tcl,3_3_place)
 
+# RTL of the leakage-recovery ECO's database
+# The closed database is built from the frozen rtl/, so a change to the RTL
+# after it is a patch in eco/, applied here to a copy; signoff/wte_eco.toml
+# reads the copy through its own design description, written from design.json
+# with the copy's paths. The patches change nothing that synthesis reads: the
+# sign-off run of the ECO proves its netlist against the copy (rtl, equiv).
+ECO_RTL = $(BUILD)/eco_rtl
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL)/design.json
+
+$(ECO_RTL)/design.json: design.json $(RTL_FILES) $(ECO_PATCHES)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp -r rtl $(ECO_RTL)/rtl
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_RTL) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' design.json $(ECO_RTL) $@
+
 # checks
 include tests/checks.mk
 include tests/bench.mk

@@ -19,8 +19,8 @@ set report $build/reports/timing_${mode}_${corner}.rpt
 set out [open $report w]
 puts $out "timing of $::env(VIEWS_ODB), mode $mode, corner $corner, parasitics $build/views/wte_$corner.spef"
 foreach {side name} {max setup min hold} {
-  puts $out [format "%s: wns %.1f ps, tns %.1f ps, failing endpoints %d" $name \
-    [expr {min(0, [sta::worst_slack_cmd $side]) * 1e12}] \
+  puts $out [format "%s: worst slack %.1f ps, total negative slack %.1f ps, failing endpoints %d" $name \
+    [expr {[sta::worst_slack_cmd $side] * 1e12}] \
     [expr {[sta::total_negative_slack_cmd $side] * 1e12}] \
     [sta::endpoint_violation_count $side]]
 }
@@ -41,8 +41,26 @@ foreach clock [lsort [array names arrivals]] {
     [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end] [llength $values]]
 }
 close $out
+
+# the worst endpoint of every path group (clocks, asynchronous pins and
+# the rest), setup then hold
 foreach side {max min} {
-  report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded \
-    -fields {fanout cap slew} -digits 1 >> $report
+  set out [open $report a]
+  puts $out "\n===== [dict get {max setup min hold} $side], worst endpoint of each path group"
+  close $out
+  report_checks -path_delay $side -sort_by_slack -group_path_count 1 -format end -digits 1 >> $report
+}
+
+# the two worst paths of each clock's path group, setup then hold
+set clocks {}
+foreach clock [all_clocks] { lappend clocks [get_property $clock name] }
+foreach side {max min} {
+  foreach clock [lsort $clocks] {
+    set out [open $report a]
+    puts $out "\n===== [dict get {max setup min hold} $side], path group $clock"
+    close $out
+    report_checks -path_delay $side -path_group $clock -group_path_count 2 -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 1 >> $report
+  }
 }
 puts [exec head -3 $report]

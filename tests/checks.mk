@@ -36,7 +36,7 @@ SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 # sub-makes carries $(MAKE), so that a dry run (make -n) starts neither a
 # sign-off run nor a check.
 SIGNOFF_CONFIGS = wte wte_eco
-signoff: finish leakage
+signoff: finish leakage eco-rtl
 	@rm -f $(SIGNOFF_FAILED) $(foreach config,$(SIGNOFF_CONFIGS),$(BUILD)/signoff_$(config).rc)
 	@mkdir -p $(LOGS)
 	@for config in $(SIGNOFF_CONFIGS); do \
