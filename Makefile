@@ -27,7 +27,7 @@ LOGS = $(BUILD)/logs
 # synthesis settings, also for the rtl list
 include flow/config.mk
 
-.PHONY: synth floorplan pdn global-place scan place ci-bench ci-flow ci-floorplan ci-early vt-mix picture placed-picture clean FORCE
+.PHONY: synth floorplan pdn global-place scan place ci-bench ci-eco-bench ci-flow ci-floorplan ci-early vt-mix picture placed-picture clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -129,6 +129,11 @@ include tests/bench.mk
 
 ci-bench:
 	signoff run signoff/wte.toml --only lock,design,bench,mutants,coverage -j 6
+
+# the ECO's patched RTL: sign-off's design and bench checks, and random starts
+ci-eco-bench: eco-rtl
+	signoff run signoff/wte_eco.toml --only lock,design,bench -j 6 --out build/signoff/ci_eco_bench
+	$(MAKE) --no-print-directory random-start
 
 ci-floorplan: $(BUILD)/3_2_scan.odb
 	FLOORPLAN_ODB=$(BUILD)/2_1_floorplan.odb PLACED_ODB=$< $(OPENROAD) tests/check_floorplan.tcl

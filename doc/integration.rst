@@ -6,8 +6,11 @@ genlocked 4K60 output. Each copy is a flat hard block in ASAP7 with its own
 clock trees and eight SRAM macros in a row along its south edge. The hand-off
 views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC
 of both modes) are taken from the database of the leakage-recovery ECO, which
-swaps cell flavours only and moves no pin, wire or obstruction. The ports and
-their contracts are specified in the interface specification.
+swaps cell flavours only and moves no pin, wire or obstruction. ``make
+views`` writes them to build/wte/views; none is committed. The RTL that goes
+with them is rtl/ with the patch in eco/ applied (``make eco-rtl``), which
+changes the RTL assertions only. The ports and their contracts are specified
+in the interface specification.
 
 Outline and pins
 ----------------
@@ -332,11 +335,53 @@ more. The two clocks are asynchronous. ``core_clk`` enters at the middle of
 the north edge, and its tree is described in the specification, section Clock
 tree. The insertion latency of each clock, its mean arrival at the block's
 clock pins from its port, is written at SS, TT and FF in both modes by
-``make timing-reports``. It has not yet been measured on a closed database.
-On run route-2's routed database, at SS in the functional mode, ``core_clk``
-reached its clock pins after 411.7 ps on average (254.4 to 465.0 ps) and
-``reg_clk`` after 177.3 ps (101.1 to 181.1 ps). The closure flow delays
-``reg_clk`` at its root to ``core_clk``'s insertion, so these figures change.
+``make timing-reports``. The figures below are from run views-1, the views
+and timing reports of the hand-off database (the leakage-recovery ECO on
+close-2b); the functional and shift modes give the same arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - mean arrival (ps)
+     - earliest (ps)
+     - latest (ps)
+     - clock pins
+   * - ``core_clk``, SS
+     - 409.7
+     - 254.6
+     - 456.4
+     - 17,740
+   * - ``core_clk``, TT
+     - 298.0
+     - 182.6
+     - 337.4
+     - 17,740
+   * - ``core_clk``, FF
+     - 235.3
+     - 142.2
+     - 273.7
+     - 17,740
+   * - ``reg_clk``, SS
+     - 428.6
+     - 352.3
+     - 432.5
+     - 85
+   * - ``reg_clk``, TT
+     - 311.4
+     - 255.6
+     - 314.4
+     - 85
+   * - ``reg_clk``, FF
+     - 243.3
+     - 199.1
+     - 245.7
+     - 85
+
+These arrivals are those of sign-off's timing: the port driven by a
+``BUFx2_ASAP7_75t_R``, the derates of the constraints applied, and every clock
+pin counted, those of clock gates and SRAMs included. ``reg_clk`` is delayed
+at its root to ``core_clk``'s insertion, as the closure flow intends.
 
 The port budgets of the interface specification, section Ports, are counted
 from this mean arrival and not from the clock pin. The frame-store reader and
@@ -353,9 +398,108 @@ included. They were written with the clock source latency at 0 and no driving
 cell on the ports, so that the top level counts its own drivers once. They
 cover the functional mode.
 
+The Liberty views' clock tree arcs, which a top-level tree builder balances
+against, are shorter, since the views have no driver on the clock pin: for
+the rising edge, ``core_clk`` 250.1 to 357.0 ps at SS and 156.0 to 230.5 ps
+at FF, ``reg_clk`` 360.6 to 378.0 ps at SS and 211.5 to 220.1 ps at FF (run
+views-1).
+
 The setup and hold windows of the inputs and the clock-to-output times of
-the outputs are those of the Liberty views at SS and FF. The views have not
-yet been built from a closed database, so no window is given here.
+the outputs below are those of the Liberty views, relative to the rising edge
+at the clock pin, as the worst over the pins of each bus, with the outputs
+at a load of 4 fF (run views-1). A negative setup time means that the input
+may arrive after the edge at the pin, because the registers are clocked
+later. Setup and the latest output are taken at SS, hold and the earliest
+output at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - clock to output, FF to SS (ps)
+   * - ``fetch_tvalid``
+     - ``core_clk``
+     - 64.6
+     - 137.0
+     -
+   * - ``fetch_tdata`` (bits 0 to 227)
+     - ``core_clk``
+     - -72.4
+     - 136.6
+     -
+   * - ``fetch_tdest``
+     - ``core_clk``
+     - -92.1
+     - 132.9
+     -
+   * - ``fetch_tuser``, ``fetch_tlast``
+     - ``core_clk``
+     - -25.7
+     - 110.5
+     -
+   * - ``fetch_tready``
+     - ``core_clk``
+     -
+     -
+     - 332.5 to 607.6
+   * - ``fetch_space``
+     - ``core_clk``
+     -
+     -
+     - 330.1 to 688.9
+   * - ``pixel_tready``
+     - ``core_clk``
+     - 120.6
+     - 123.6
+     -
+   * - ``pixel_tdata`` (bits 0 to 29)
+     - ``core_clk``
+     -
+     -
+     - 308.8 to 582.4
+   * - ``pixel_tvalid``, ``pixel_tuser``, ``pixel_tlast``
+     - ``core_clk``
+     -
+     -
+     - 322.6 to 588.2
+   * - ``frame_sync``
+     - ``core_clk``
+     - -137.5
+     - 128.2
+     -
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - -103.1
+     - 164.8
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     -
+     -
+     - 288.1 to 589.1
+   * - ``scan_in``
+     - ``core_clk``
+     - -55.4
+     - 150.6
+     -
+   * - ``scan_out``
+     - ``core_clk``
+     -
+     -
+     - 265.0 to 554.7
+
+The ignored bits of the interface (``fetch_tdata`` bits 228 to 255,
+``reg_wdata`` bits 30 and 31, and the constant ``pixel_tdata`` bits 30 and
+31) and ``scan_en``, which the functional mode holds at 0, have no arc. The
+supply pins ``VDD`` and ``VSS`` appear in the views as inputs without arcs.
+The whole table of each corner, TT included, is in runs/views-1.txt. The
+views are written by OpenROAD's ``write_timing_model``, one corner a session.
+The kit has one set of extraction rules, so the SPEF files of the three
+corners carry the same parasitics (they differ in their date line only); the
+corners differ in their cells only.
 
 The reset pins have no window. Each reaches only its reset synchronizers, and
 the block bounds that path to one core period.
@@ -527,7 +671,7 @@ What was not checked
 * Dynamic IR drop and current density in the block's grid. Feeding every M9
   pin at one voltage is optimistic against bumps at a pitch.
 * Leakage against the chassis budget at 100 C. Sign-off reports power at TT
-  only. The leakage-recovery ECO reports leakage at SS, 100 C as well (2.470
-  mW before and 1.643 mW after on route-2's database), but no budget for one
+  only. The leakage-recovery ECO reports leakage at SS, 100 C as well (2.492
+  mW before and 1.604 mW after on close-2b's database), but no budget for one
   copy is given to compare it with.
 * Scan at the chip level. The chains are simulated through the block alone.

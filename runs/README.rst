@@ -217,6 +217,17 @@ that changed the design.
      - 117,283
      -
 
+   * - views-1 (hand-off views and timing reports of the ECO database)
+     - 3c50633
+     - views, SS/TT/FF reports in both modes
+     - +5.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 (unchanged wires)
+     - 117,283
+     -
+
 Records
 -------
 
@@ -230,3 +241,4 @@ Records
 * :doc:`drt-memory` (the detailed router's memory against thread count and allocator)
 * :doc:`close-1` (closure flow: balanced clocks, shift hold, margins, ECO with the reserved tracks filled)
 * :doc:`close-2` (the whole die routed again after the ECO, the swap ECO, port skew, SIGNOFF PASS)
+* :doc:`views-1` (hand-off views and timing reports of the leakage ECO's database)

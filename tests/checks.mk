@@ -3,10 +3,15 @@ SIGNOFF_JOBS ?= 4
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: four-state scan-shift utilization m7-tracks m7-aggressors signoff
+.PHONY: four-state random-start scan-shift utilization m7-tracks m7-aggressors signoff
 
 four-state:
 	tests/four_state/run.sh
+
+# every bench run from the random start states that fired the frozen RTL's
+# assertions at time 0, on the ECO's patched RTL
+random-start: eco-rtl
+	DESIGN_JSON=$(ECO_RTL)/design.json tests/random_start/run.sh
 
 SCAN_SHIFT_ODB ?= $(BUILD)/3_3_place.odb
 scan-shift: $(SCAN_SHIFT_ODB)
@@ -27,7 +32,7 @@ m7-aggressors: $(M7_AGGRESSORS_ODB)
 # if any did. Only the line of the sub-makes carries $(MAKE), so that a dry run
 # (make -n) does not start the sign-off run itself.
 VT_MIX_STAGES = 1_synth 3_1_global_place 3_2_scan 3_3_place 4_cts 5_2_route 5_3_eco 5_4_vt final
-SIGNOFF_CHECKS = four-state "scan-shift SCAN_SHIFT_ODB=$(BUILD)/final.odb" utilization m7-tracks m7-aggressors \
+SIGNOFF_CHECKS = four-state random-start "scan-shift SCAN_SHIFT_ODB=$(BUILD)/final.odb" utilization m7-tracks m7-aggressors \
   $(foreach stage,$(VT_MIX_STAGES),"vt-mix VT_MIX_ODB=$(BUILD)/$(stage).odb")
 SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 
