@@ -17,7 +17,9 @@ report script), on the machine of the close-2 runs:
   functional and the shift mode, each in a session of its own, on the SPEF
   of the views. About 4 minutes.
 * ``runs/views_excerpt.py build/wte > runs/views-1.txt``: the excerpt that is
-  committed (the views and reports themselves are not).
+  committed (the views and reports themselves are not): each corner's port
+  table from the Liberty views, each report's summary lines, and the worst
+  ``core_clk`` setup path at SS and hold path at FF in the functional mode.
 
 Results
 -------
@@ -61,6 +63,9 @@ No endpoint fails. The setup slack at SS (+5.4 ps) and the hold slack at FF
 same database, although these reports use OpenROAD's own extraction. The
 shift mode's worst setup endpoint is the asynchronous set of the register
 port's reset synchronizer (887.1 ps); its clocked paths have over 3.5 ns.
+The worst hold path at FF runs from a register's output into the scan input
+of the next register on its chain (``g_layer[3].u_layer.u_write.mixed``),
+which is timed in the functional mode too.
 
 Mean clock arrival at the clock pins, from the port, at SS / TT / FF:
 ``core_clk`` 409.7 / 298.0 / 235.3 ps over 17,740 pins, ``reg_clk`` 428.6 /

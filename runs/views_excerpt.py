@@ -145,3 +145,18 @@ for mode in MODES:
             sys.exit(f"{path}: summary lines missing")
         print(f"\n## timing report, mode {mode}, corner {corner}\n")
         print("\n".join(summary))
+
+# the worst core_clk path of the two corners that bound the block
+for mode, corner, check in (("func", "slow", "setup"), ("func", "fast", "hold")):
+    path = root / "reports" / f"timing_{mode}_{corner}.rpt"
+    text = path.read_text()
+    marker = f"===== {check}, path group core_clk\n"
+    if marker not in text:
+        sys.exit(f"{path}: no {check} paths of core_clk")
+    section = text.split(marker, 1)[1]
+    match = re.search(r"^\s*-?[0-9.]+\s+slack \((MET|VIOLATED)\)$", section, re.M)
+    if not match:
+        sys.exit(f"{path}: no slack line in the {check} paths of core_clk")
+    lines = [line for line in section[:match.end()].splitlines() if not line.startswith("[WARNING")]
+    print(f"\n## worst core_clk {check} path, mode {mode}, corner {corner}\n")
+    print("\n".join(lines))
