@@ -143,6 +143,14 @@ gave 100% of lines (894 of 894) and 99.7% of branches (375 of 376). The
 branch not taken is the saturation of the overrun counter in the register
 file, which needs 65,535 overruns.
 
+On the ECO's patched RTL the record run of ``signoff/wte_eco.toml`` (commit
+3c50633) gave 100% of lines (918 of 918) and 97.9% of branches (376 of 384).
+Beside the overrun counter, the seven branches not taken are the assertion
+gates' own, in which the local reset is low before it has ever been high;
+the bench's configured runs do not reach that state (coverage was not
+measured over ``make random-start``). The keyframe unit's gate, which also
+tests ``busy``, is covered.
+
 Mutants
 -------
 

@@ -265,3 +265,27 @@ applicable: frozen, antenna, rebuilt, levels, faults. ``signoff run
 signoff/wte_eco.toml -j 8 --release --out build/signoff/wte_eco_release``
 on the leakage ECO's database: **SIGNOFF PASS**, 30 checks passed, frozen
 and record among them; not applicable: antenna, rebuilt, levels, faults.
+
+Release 1.0 runs
+----------------
+
+Since commit 3c50633 the ECO's configuration reads the patched RTL (rtl/ with
+``eco/rtl_assertions.patch``, ``make eco-rtl``), in which the RTL assertions
+wait for the reset (verification plan, section RTL assertions). Its record
+run again, ``signoff run signoff/wte_eco.toml -j 9 --record`` (started at
+3c50633, 41 min): **SIGNOFF PASS**, 29 checks passed (n/a: antenna, rebuilt,
+levels, faults, record); rtl and equiv prove the ECO's netlist against the
+patched RTL; the 19 figures written to ``runs/signoff.csv`` equal those
+before, so the file did not change. Coverage 100% of lines and 97.9% of
+branches (the seven gates' untaken branches), mutants 30 of 30 and 19 of 20
+with survivor 110 as before.
+
+The release runs of release 1.0, each into its own folder:
+``signoff run signoff/wte.toml -j 5 --release --out
+build/signoff/wte_release_10`` (started at 20bcdf3, 68 min beside the other
+runs): **SIGNOFF PASS**, 29 checks passed, lock 2 of 2 and record 21 of 21
+among them; not applicable: frozen, antenna, rebuilt, levels, faults.
+``signoff run signoff/wte_eco.toml -j 8 --release --out
+build/signoff/wte_eco_release_10`` (started at 09e61e8, 44 min): **SIGNOFF
+PASS**, 30 checks passed, frozen 26 of 26 and record 21 of 21 among them;
+not applicable: antenna, rebuilt, levels, faults.

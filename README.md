@@ -10,12 +10,26 @@ are programmed as two keyframes over a register port on its own clock, and the
 engine interpolates between them at every frame sync. The block is a flat
 ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 
-![routed layout of run close-2b after the leakage-recovery ECO (make picture)](doc/layout.png)
+![routed layout of run close-2b after the leakage-recovery ECO, the hand-off database (make picture)](doc/layout.png)
 
-The closed database of run close-2b (commit c8b30e8) is signed off:
-`signoff run signoff/wte.toml --record` ends SIGNOFF PASS in func and shift
-at SS, TT and FF (runs/signoff.csv), and the project's own checks pass. The
-RTL is frozen at commit f52af85. Run close-1 rebuilt the layout from its
+**Release 1.0.** The hand-off database is the leakage-recovery ECO on the
+closed database of run close-2b. Both are signed off: `signoff run --release`
+ends SIGNOFF PASS on `signoff/wte.toml` (the closed database) and on
+`signoff/wte_eco.toml` (the ECO), in func and shift at SS, TT and FF, with
+nothing pending and runs/signoff.csv recorded. The figures below come from
+commits 3c50633 (the ECO's record run) and c8b30e8 (the closed database's);
+the release runs were made at commits 20bcdf3 (`signoff/wte.toml`) and
+09e61e8 (`signoff/wte_eco.toml`), which change no file that sign-off reads
+after 3c50633. The hand-off views and
+timing reports (`make views`, `make timing-reports`) are those of run views-1,
+and the integration notes (doc/integration.rst) give the chip team's figures
+from them. What stays open or unchecked is listed under Open items below.
+
+The RTL is frozen at commit f52af85, and the closed database is built from
+it. The RTL of the hand-off database is that RTL with the patch in eco/
+(`make eco-rtl`), which starts the RTL assertions only once the reset has
+acted and changes no logic; the ECO's sign-off proves its netlist against
+the patched RTL. Run close-1 rebuilt the layout from its
 placement with the closure flow: the clock tree balances reg_clk to
 core_clk and keeps its leaves at their registers, hold is repaired in the
 shift mode as well as the functional one, setup and hold are repaired to
@@ -28,9 +42,8 @@ held wires; run close-2 routes the whole die again after the ECO and mends
 what that route leaves by flavor swaps alone: three hold cells and six
 clock leaf buffers of the pixel output and fetch_space registers, for the
 port skew (runs/close-2.rst). The leakage-recovery ECO on that database
-(29,613 flavor swaps, RVT 90.44% of cells, leakage at TT 1.283 to 1.120 mW)
-is signed off too: `signoff run signoff/wte_eco.toml --record` ends SIGNOFF
-PASS, its frozen check (26 of 26) among them.
+made 29,613 flavor swaps: RVT 90.44% of cells, leakage at TT 1.283 to 1.120
+mW and at SS, 100 C 2.492 to 1.604 mW.
 
 ## Targets and results
 
@@ -54,6 +67,10 @@ PASS, its frozen check (26 of 26) among them.
 | power at TT | (reported) | 45.40 mW, leakage 1.283 mW | close-2b at c8b30e8 |
 | timing with the reserved M7 tracks filled | WNS >= 0 | setup +12.0 ps at SS, hold +2.6 ps at FF (own check) | close-2b at c8b30e8 |
 | RVT after the leakage ECO | >= 30% | 90.44% of cells, SLVT 2.97% (own check); leakage at TT 1.283 -> 1.120 mW (sign-off), at SS 2.492 -> 1.604 mW (ECO) | leakage ECO of close-2b, wte_eco sign-off at c83e2f1 |
+| setup and hold of the hand-off database, func and shift | >= 0 | setup +5.4 ps at SS, hold +6.7 ps at FF | wte_eco sign-off at 3c50633 |
+| leakage at TT after the ECO | below the closed database's 1.283 mW (goal bar 1.275 mW) | 1.120 mW | wte_eco sign-off at 3c50633 |
+| hand-off database with the reserved M7 tracks filled | WNS >= 0 | setup +5.0 ps at SS, hold +5.7 ps at FF (own check) | leakage ECO of close-2b |
+| hand-off views | GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes | built (`make views`); reports at SS, TT, FF in both modes agree with sign-off (+5.4 / +6.7 ps) | views-1 at 3c50633 |
 
 ## RTL freeze
 
@@ -139,25 +156,41 @@ closed 1.283 mW, bar 1.275 mW), setup +5.4 ps at SS and hold +6.7 ps at FF.
 | same, reserved M7 tracks filled | +12.0 / +2.6 ps | +5.0 / +5.7 ps | own check (m7-aggressors) |
 
 `signoff run --release` passes on both configurations: `signoff/wte.toml`
-on close-2b (29 checks, the record among them) and `signoff/wte_eco.toml`
-on the leakage ECO's database (30 checks, frozen and record among them).
-Open: the hand-off views (`make views`)
-and timing reports (`make timing-reports`) of the ECO database and the
-integration notes' figures from them; `make signoff` as one command (the
-sign-off runs and own checks were run as the separate commands that `make
-signoff` runs). The IR
-check feeds each rail over all the grid's M9 pins, which is optimistic
-beside bumps at a pitch. The crossings check takes `scan_en` as 0, so scan
-paths between the clocks rest on the scan shift simulation and the shift
-mode's timing. One mutant survives (the reset value of a read unit's
-`difference_first`, whose only effect is an extra load of a value that
-reset already left; the bench may not reach inside the design, so no test
-can see it). The bench's rates at steps 3 and 4 (636 and 472 pixels per
-1,000 cycles) are below the specification's approximate 666 and 499.
-Synthesis gives 103,015 cells against the plan's estimate of about 50,000
-(sign-off's bar is 150,000). The RTL assertions that can fire at time 0
-from random start states are not yet gated by reset, since a change to
-`rtl/` rebuilds the layout.
+on close-2b and `signoff/wte_eco.toml` on the leakage ECO's database
+(release runs at 20bcdf3 and 09e61e8: 29 checks passed on the closed
+database, the record among them; 30 on the ECO's, frozen and record among
+them; not applicable: antenna (the kit has no antenna rules), rebuilt (no
+committed view), levels (no hardened sub-block), faults (none listed), and
+frozen on the closed database; runs/close-2.rst).
+
+## Open items
+
+These stay open or unchecked in release 1.0:
+
+- `make signoff` was not run as one command from a clean checkout, since a
+  full rebuild takes over 12 hours. The databases are the ones that its make
+  targets built from committed files, and its parts (both sign-off runs and
+  every own check) were run as the separate commands that it runs.
+- The IR check feeds each rail over all the grid's M9 pins, which is
+  optimistic beside bumps at a pitch.
+- The crossings check takes `scan_en` as 0, so scan paths between the clocks
+  rest on the scan shift simulation and the shift mode's timing.
+- One mutant survives in both sign-off configurations (mutant 110: the reset value of
+  a read unit's `difference_first`, whose only effect is an extra load of a
+  value that reset already left; the bench may not reach inside the design,
+  so no test can see it; doc/verification.rst).
+- The bench's rates at steps 3 and 4 (636 and 472 pixels per 1,000 cycles)
+  are below the specification's approximate 666 and 499.
+- Synthesis gives 103,015 cells against the plan's estimate of about 50,000
+  (sign-off's bar is 150,000).
+- The frozen rtl/, from which the closed database is built, keeps its
+  assertions ungated: from random start seeds 3, 6 and 7 they fire at time 0
+  (`tests/random_start` on rtl/). The gate is in the ECO's patched RTL only,
+  because a change to rtl/ rebuilds the layout.
+- The views were not read back into a top-level timing run; flat timing
+  with the top, crosstalk noise from the top's buses, DRC and LVS in the
+  chip, dynamic IR drop and leakage against a chassis budget were not
+  checked (doc/integration.rst, What was not checked).
 
 The block is flat, so the check of flat timing across a hierarchy does not
 apply. The SDC sets no limit on clock-path slew, so there is no own check of
@@ -176,6 +209,7 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | command | what it does |
 |---|---|
 | `make ci-bench` | `signoff run signoff/wte.toml --only lock,design,bench,mutants,coverage` |
+| `make ci-eco-bench` | the ECO's patched RTL: `signoff run signoff/wte_eco.toml --only lock,design,bench`, and `make random-start` |
 | `make place` | synthesis through detailed placement under `build/wte/` |
 | `make ci-flow` | synthesis through scan insertion, and the Vt mix |
 | `make ci-early` | `signoff run --early` on the placed database |
@@ -188,13 +222,15 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | `make timing-reports` | SS, TT and FF timing reports of the leakage ECO's database in both modes, with each clock's insertion |
 | `make bench-layers3` | the twelve bench runs at `LAYERS = 3` (outside CI) |
 | `make four-state` | the four-state simulation of the RTL |
+| `make eco-rtl` | the ECO's RTL: a copy of rtl/ with the patches in eco/, and its design description, under `build/wte/eco_rtl/` |
+| `make random-start` | every bench run of the ECO's RTL from random start seeds 3, 6 and 7 |
 | `make scan-shift` | the scan shift simulation through every chain |
 | `make utilization`, `make m7-tracks` | utilization of the final core, and no wire on a reserved M7 track |
 | `make m7-aggressors` | setup and hold with a wire on every reserved M7 track |
 | `make vt-mix` | the SLVT share of a stage's database (and an RVT floor when `VT_RVT_MIN_PERCENT` is set) |
 | `make picture` | copies the picture of the leakage-recovery ECO's database to doc/ |
 
-The test command that CI runs is `.ci/run`, which calls the four `ci-` targets
+The test command that CI runs is `.ci/run`, which calls the five `ci-` targets
 in turn. Each flow stage is redone when the content of its inputs changes.
 
 ## Layout of the repository
@@ -203,10 +239,11 @@ in turn. Each flow stage is redone when the content of its inputs changes.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | patches to the frozen RTL for the leakage-recovery ECO's database (assertions only) |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | synthesis settings and the project's Tcl stages |
-| `tests/` | project scripts: four-state, scan shift, floorplan, utilization and M7 checks |
+| `tests/` | project scripts: four-state, random start, scan shift, floorplan, utilization and M7 checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of runs and the records of runs that decided something |
