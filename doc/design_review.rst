@@ -12,8 +12,13 @@ runs/close-2.rst) passed all its 28 checks, among them the bench runs (16
 of 16 items), the gate-level runs on the final netlist (24 of 24), mutants,
 coverage, crossings, clocks, slack and electrical, and the project's own
 checks (four-state, scan shift, utilization, M7 tracks, M7
-aggressors, Vt mix) passed on its final database. ``make bench-layers3``
-(R10) and ``signoff run --early`` (R9) were not run again on it.
+aggressors, Vt mix) passed on its final database. At release 1.0 (commit
+0d1ebc6) the release runs of both configurations passed (runs/close-2.rst),
+the own checks passed again on the closed and the ECO database (with
+``make random-start`` and ``make leakage-checks``), ``make bench-layers3``
+(R10) passed its 12 runs at ``LAYERS = 3`` in 43 s (rates 638 and 473 at
+steps 3 and 4), and ``signoff run --early`` (R9) passed its 5 checks in
+CI's run on the placed database that CI builds from the same commit.
 
 First review
 ------------
