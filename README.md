@@ -167,10 +167,11 @@ frozen on the closed database; runs/close-2.rst).
 
 These stay open or unchecked in release 1.0:
 
-- `make signoff` was not run as one command from a clean checkout, since a
-  full rebuild takes over 12 hours. The databases are the ones that its make
-  targets built from committed files, and its parts (both sign-off runs and
-  every own check) were run as the separate commands that it runs.
+- `make signoff` was not run from a clean checkout, since a full rebuild
+  takes over 12 hours. It was run as one command on the databases that its
+  make targets had built from committed files (commit 7ee0ffd, 75 min): both
+  sign-off runs ended SIGNOFF PASS (29 and 30 checks, the record among them),
+  every own check passed, and it ended "make signoff passed".
 - The IR check feeds each rail over all the grid's M9 pins, which is
   optimistic beside bumps at a pitch.
 - The crossings check takes `scan_en` as 0, so scan paths between the clocks
