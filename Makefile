@@ -27,7 +27,7 @@ LOGS = $(BUILD)/logs
 # synthesis settings, also for the rtl list
 include flow/config.mk
 
-.PHONY: synth floorplan pdn global-place scan place ci-bench ci-eco-bench ci-flow ci-floorplan ci-early vt-mix picture placed-picture clean FORCE
+.PHONY: synth floorplan pdn global-place scan place ci-bench ci-flow ci-floorplan ci-early vt-mix picture placed-picture clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -69,8 +69,19 @@ $(BUILD)/1_synth.odb: $(STAMPS)/synth.sha256
 	cp $(ORFS_WORK)/reports/asap7/wte/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
+# The stages after synthesis are keyed on the synthesized netlist, without
+# its source-position attributes, on the constraints and on the settings and
+# tools that they read, not on the RTL text: an RTL change that leaves the
+# netlist as it was (a comment, a simulation-only check) rebuilds no layout.
+$(STAMPS)/netlist.sha256: $(BUILD)/1_synth.odb FORCE
+	@mkdir -p $(@D)
+	@test -s $(BUILD)/1_synth.v || { echo "$(BUILD)/1_synth.v is missing"; exit 1; }
+	@{ grep -v '^ *(\* src = "[^"]*" \*)$$' $(BUILD)/1_synth.v | sha256sum; sha256sum constraints/wte_func.sdc; \
+	  echo '$(DONT_USE_CELLS) $(NUM_CORES) $(TOOLS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+
 # floorplan and power grid
-$(STAMPS)/floorplan.sha256: $(STAMPS)/synth.sha256 FORCE
+$(STAMPS)/floorplan.sha256: $(STAMPS)/netlist.sha256 FORCE
 	$(call stamp,flow/floorplan.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(MACRO_HALO) $(CHANNEL_WIDTH) $(SCAN_CHAINS) $(NUM_CORES),$<)
 
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha256 | $(BUILD)/1_synth.odb
@@ -103,37 +114,12 @@ $(STAMPS)/place.sha256: $(STAMPS)/scan.sha256 FORCE
 $(BUILD)/3_3_place.odb: $(STAMPS)/place.sha256 | $(BUILD)/3_2_scan.odb
 	$(call run,$(OPENROAD) flow/detail_place.tcl,3_3_place)
 
-# RTL of the leakage-recovery ECO's database
-# The closed database is built from the frozen rtl/, so a change to the RTL
-# after it is a patch in eco/, applied here to a copy; signoff/wte_eco.toml
-# reads the copy through its own design description, written from design.json
-# with the copy's paths. The patches change nothing that synthesis reads: the
-# sign-off run of the ECO proves its netlist against the copy (rtl, equiv).
-ECO_RTL = $(BUILD)/eco_rtl
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-.PHONY: eco-rtl
-eco-rtl: $(ECO_RTL)/design.json
-
-$(ECO_RTL)/design.json: design.json $(RTL_FILES) $(ECO_PATCHES)
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_RTL)
-	cp -r rtl $(ECO_RTL)/rtl
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_RTL) < $$patch || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d["files"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' design.json $(ECO_RTL) $@
-
 # checks
 include tests/checks.mk
 include tests/bench.mk
 
 ci-bench:
 	signoff run signoff/wte.toml --only lock,design,bench,mutants,coverage -j 6
-
-# the ECO's patched RTL: sign-off's design and bench checks, and random starts
-ci-eco-bench: eco-rtl
-	signoff run signoff/wte_eco.toml --only lock,design,bench -j 6 --out build/signoff/ci_eco_bench
-	$(MAKE) --no-print-directory random-start
 
 ci-floorplan: $(BUILD)/3_2_scan.odb
 	FLOORPLAN_ODB=$(BUILD)/2_1_floorplan.odb PLACED_ODB=$< $(OPENROAD) tests/check_floorplan.tcl

@@ -251,8 +251,17 @@ module wte
     take_read_previous <= set_take_read;
   end
 
+  // The checks start once the reset has acted. Before that, from a power-up
+  // state that the reset has not cleared yet (the bench's reset_both run with
+  // +verilator+seed+3 starts with a select copy of the fetch input's skid
+  // buffer unequal to spare_valid), they would judge a state that the design
+  // never reaches after a reset. Yosys reads the RTL without assertions, so
+  // the flag then drives nothing and synthesis keeps no cell of it.
+  bit checks_armed = 1'b0;
   always @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (output_valid == issue_history[LATENCY])
         else $error("output register out of step with the pixels issued %0d cycles before", LATENCY);
       assert ((take_write_previous & set_ready_write) == '0)

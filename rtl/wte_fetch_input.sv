@@ -105,6 +105,15 @@ module wte_fetch_input #(
     end
   end
 
+  // checks
+  // The checks start once the reset has acted. Before that, from a power-up
+  // state that the reset has not cleared yet (the bench's reset_both run with
+  // +verilator+seed+3 starts with a select copy of the fetch input's skid
+  // buffer unequal to spare_valid), they would judge a state that the design
+  // never reaches after a reset. Yosys reads the RTL without assertions, so
+  // the flag then drives nothing and synthesis keeps no cell of it.
+  bit checks_armed = 1'b0;
+
   // head data, one select copy per pixel
   // spare_valid alone would drive all 228 bits of the mux, so each pixel of
   // the beat gets its own copy. A copy feeds back on itself, which keeps
@@ -125,7 +134,7 @@ module wte_fetch_input #(
     end
 
     always @(posedge clock) begin
-      if (!reset) begin
+      if (!reset && checks_armed) begin
         assert (spare_copy == spare_valid)
           else $error("select copy %0d differs from spare_valid", k);
       end
@@ -141,7 +150,9 @@ module wte_fetch_input #(
 
   // checks
   always @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!(accept & spare_valid & !head_load))
         else $error("fetch beat accepted with both skid entries full");
     end

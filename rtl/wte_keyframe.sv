@@ -826,8 +826,17 @@ module wte_keyframe
       commit_cycles <= commit_cycles + 10'd1;
   end
 
+  // The checks start once the reset has acted. Before that, from a power-up
+  // state that the reset has not cleared yet (the bench's reset_both run with
+  // +verilator+seed+3 starts with a select copy of the fetch input's skid
+  // buffer unequal to spare_valid), they would judge a state that the design
+  // never reaches after a reset. Yosys reads the RTL without assertions, so
+  // the flag then drives nothing and synthesis keeps no cell of it.
+  bit checks_armed = 1'b0;
   always_ff @(posedge core_clk) begin
-    if (!core_rst && busy)
+    if (core_rst)
+      checks_armed <= 1'b1;
+    else if (checks_armed && busy)
       assert (commit_cycles < COMMIT_LIMIT)
       else $error("parameter set not complete within %0d cycles of the frame sync", COMMIT_LIMIT);
   end

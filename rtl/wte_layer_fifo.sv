@@ -153,8 +153,17 @@ module wte_layer_fifo (
   );
 
   // checks
+  // The checks start once the reset has acted. Before that, from a power-up
+  // state that the reset has not cleared yet (the bench's reset_both run with
+  // +verilator+seed+3 starts with a select copy of the fetch input's skid
+  // buffer unequal to spare_valid), they would judge a state that the design
+  // never reaches after a reset. Yosys reads the RTL without assertions, so
+  // the flag then drives nothing and synthesis keeps no cell of it.
+  bit checks_armed = 1'b0;
   always @(posedge awake_clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!(slot_push & !slot_pop & (slot_count == 3'(SLOTS))))
         else $error("staging overflow");
       assert (write_valid | (slot_count == 3'd0))

@@ -492,8 +492,17 @@ module wte_layer_read #(
 
   assign last_word_mark = (window_slot.older & !window_slot.straddle) ? older_pixels[120] : newer_pixels[120];
 
+  // The checks start once the reset has acted. Before that, from a power-up
+  // state that the reset has not cleared yet (the bench's reset_both run with
+  // +verilator+seed+3 starts with a select copy of the fetch input's skid
+  // buffer unequal to spare_valid), they would judge a state that the design
+  // never reaches after a reset. Yosys reads the RTL without assertions, so
+  // the flag then drives nothing and synthesis keeps no cell of it.
+  bit checks_armed = 1'b0;
   always @(posedge awake_clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (window_count != 2'd3)
         else $error("layer %0d: read window holds three words", INDEX);
       assert (!(issue & covers) | held | fetched)

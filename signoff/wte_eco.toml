@@ -1,7 +1,4 @@
 include = "signoff/wte.limits.toml"
-# The ECO's RTL is the frozen rtl/ with the patches in eco/ (make eco-rtl),
-# which gate the RTL assertions until the reset has acted and change no logic.
-design = "$build/eco_rtl/design.json"
 patience = 4
 
 [vars]

@@ -8,10 +8,10 @@ SIGNOFF_FLAGS ?=
 four-state:
 	tests/four_state/run.sh
 
-# every bench run from the random start states that fired the frozen RTL's
-# assertions at time 0, on the ECO's patched RTL
-random-start: eco-rtl
-	DESIGN_JSON=$(ECO_RTL)/design.json tests/random_start/run.sh
+# every bench run from the random start states that fired release 1.0's RTL
+# assertions at time 0, before the assertions waited for the reset
+random-start:
+	tests/random_start/run.sh
 
 SCAN_SHIFT_ODB ?= $(BUILD)/3_3_place.odb
 scan-shift: $(SCAN_SHIFT_ODB)
@@ -41,7 +41,7 @@ SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 # sub-makes carries $(MAKE), so that a dry run (make -n) starts neither a
 # sign-off run nor a check.
 SIGNOFF_CONFIGS = wte wte_eco
-signoff: finish leakage eco-rtl
+signoff: finish leakage
 	@rm -f $(SIGNOFF_FAILED) $(foreach config,$(SIGNOFF_CONFIGS),$(BUILD)/signoff_$(config).rc)
 	@mkdir -p $(LOGS)
 	@for config in $(SIGNOFF_CONFIGS); do \

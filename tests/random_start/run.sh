@@ -1,16 +1,17 @@
 #!/bin/bash
 # Every bench run from random start states: the RTL that a design description
-# names (DESIGN_JSON, by default the ECO's patched copy) is built with the
+# names (DESIGN_JSON, by default the project's design.json) is built with the
 # bench at LAYERS = 4, and each run of the bench is made once for each seed
 # of SEEDS with every variable randomised at time 0 (+verilator+rand+reset+2),
 # in place of the run's own start options. A run passes as in sign-off's bench
 # check: its last line is BENCH PASS, with no BENCH FAIL, error or failed
 # assertion. Seeds 3, 6 and 7 are start states from which the RTL assertions
-# of the frozen rtl/ fired at time 0, before any reset.
+# of release 1.0 fired at time 0, before any reset; since then each module's
+# assertions wait for its reset.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-design=${DESIGN_JSON:-$root/build/wte/eco_rtl/design.json}
+design=${DESIGN_JSON:-$root/design.json}
 work=${WORK:-$root/build/checks/random_start}
 kit=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog
 jobs=${JOBS:-4}
