@@ -151,3 +151,4 @@ FORCE:
 # clock tree, routing, finishing and views
 include flow/backend.mk
 include flow/leakage.mk
+include flow/clock.mk
