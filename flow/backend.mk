@@ -2,18 +2,35 @@
 # Clock nets route on M4 to M7. Kept to M5 and M6 alone, global routing had
 # not removed its overflow after an hour.
 export CLOCK_LAYERS := M4-M7
-export CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 # repair margins at the clock tree and global route stages, derived in the
 # specification (Timing closure margins)
 export SETUP_MARGIN := 20
 export HOLD_MARGIN := 15
-# Leaves are clustered by count and diameter (um). A leaf after the tree
-# whose buffer stands further from its registers' centre (um), or whose pins'
-# slew at SS exceeds the limit (ps), is moved or split.
-export CTS_CLUSTER_SIZE := 16
-export CTS_CLUSTER_DIAMETER := 20
-export CTS_LEAF_DISTANCE := 10
-export CTS_LEAF_SLEW_PS := 45
+# Clock tree, built by flow/clock_tree.tcl (specification, Clock tree).
+# The trunk is an H-tree from the die's centre, halved across its width and
+# then quartered, whose last taps drive one branch buffer per cluster of
+# gates. Gates (or a stage buffer for free registers) drive one leaf buffer
+# per cluster of registers. Clusters are bounded by count and span (width
+# plus height, um), and a gate whose leaves spread wider than the gate span
+# is cloned. Every cell is sized from the smallest of its list up to a slew
+# target at SS.
+export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_SPLITS := 2 4
+export CLOCK_TAP_FANOUT := 10
+export CLOCK_TAP_SPAN := 60
+export CLOCK_TRUNK_SIZES := BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_SLEW_PS := 35
+export CLOCK_GATE_FANOUT := 8
+export CLOCK_GATE_SPAN := 50
+export CLOCK_GATE_SIZES := $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_L)
+export CLOCK_GATE_SLEW_PS := 45
+export CLOCK_STAGE_BUFFER := BUFx4_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+export CLOCK_LEAF_SIZES := $(foreach size,2 3 4 5 6f 8 10 12,BUFx$(size)_ASAP7_75t_L)
+export CTS_CLUSTER_SIZE := 32
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_LEAF_SLEW_PS := 40
 # stages that delay reg_clk to core_clk's insertion
 export CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 # The router's stock limit of passes, which a bounded run lowers on make's
@@ -27,6 +44,10 @@ export DETAIL_ROUTE_ITERATIONS ?= 64
 ROUTE_CORES := 12
 ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER = LD_PRELOAD=$(ROUTE_MALLOC) openroad -no_init -threads $(ROUTE_CORES) -exit
+# coupling per um that the top level's wires on the reserved M7 tracks add
+# to M6 and M7 wires, counted twice as for setup (fF/um; specification,
+# Timing closure margins)
+export FILLED_TRACK_CAPACITANCE := M6 0.028 M7 0.028
 # Global routing takes half the M2 tracks and 40% of M3 off its estimate, so
 # that fewer wires stay on the layers where the cells' pins are reached.
 export ROUTING_ADJUSTMENT := M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -55,7 +76,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wte_$(corner).lib) $(VIEWS)/wte
 
 # clock tree
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
-	$(call stamp,flow/cts.tcl flow/cts_shift.tcl flow/clock_leaves.tcl flow/shift_hold.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(CLOCK_LAYERS) $(CLOCK_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_LEAF_DISTANCE) $(CTS_LEAF_SLEW_PS) $(CLOCK_DELAY_BUFFER) $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(NUM_CORES),$<)
+	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/cts_shift.tcl flow/shift_hold.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFER) $(CLOCK_TRUNK_SPLITS) $(CLOCK_TAP_FANOUT) $(CLOCK_TAP_SPAN) $(CLOCK_TRUNK_SIZES) $(CLOCK_TRUNK_SLEW_PS) $(CLOCK_GATE_FANOUT) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_SIZES) $(CLOCK_GATE_SLEW_PS) $(CLOCK_STAGE_BUFFER) $(CLOCK_LEAF_BUFFER) $(CLOCK_LEAF_SIZES) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_LEAF_SLEW_PS) $(CLOCK_DELAY_BUFFER) $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(NUM_CORES),$<)
 
 # The tree and the functional repairs, then hold in the shift mode.
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256 | $(BUILD)/3_3_place.odb
@@ -66,7 +87,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256 | $(BUILD)/3_3_place.odb
 # Global routing with its repairs is a stage of its own, so that a change to
 # the detailed router's settings starts from its database.
 $(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 FORCE
-	$(call stamp,flow/global_route_shift.tcl flow/global_route.tcl flow/shift_hold.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(NUM_CORES),$<)
+	$(call stamp,flow/global_route_shift.tcl flow/global_route.tcl flow/shift_hold.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(FILLED_TRACK_CAPACITANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(NUM_CORES),$<)
 
 # Hold in the shift mode, then the functional repairs, each session routing
 # globally.

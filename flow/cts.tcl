@@ -1,37 +1,46 @@
 source flow/common.tcl
-source flow/clock_leaves.tcl
+source flow/clock_tree.tcl
 set build $::env(BUILD)
 read_db $build/3_3_place.odb
 load_timing {slow fast} constraints/wte_func.sdc
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
-# The tree builder would give the macros a shorter tree of their own and clock
-# them ahead of the FIFO registers, so their clock pins are taken off here and
-# hung on the register tree once it is built.
-set sram_clocks {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} continue
-  lappend sram_clocks [list $inst [[$iterm getMTerm] getName] [$iterm getNet]]
-  $iterm disconnect
-}
-puts "[llength $sram_clocks] SRAM clock pins detached"
-
 # clock tree
-set clock_buffer $::env(CLOCK_BUFFER)
-# Leaves are clustered by count and diameter rather than by the buffer's
-# load limit, which let one leaf span 50 um, and buffers keep off the SRAMs,
-# whose legalization moved leaves across a macro from their registers.
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -obstruction_aware \
-  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+set dbu [$block getDbUnitsPerMicron]
+set ::tree_dbu $dbu
+set ::tree_count 0
+set core [$block getCoreArea]
+set ::tree_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set ::tree_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::tree_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach port {core_clk reg_clk} {
+  build_clock_tree $port
+}
+
+# sizes
+set leaves {}
+set stages {}
+set gates {}
+set branches {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clock_leaf_* $name]} { lappend leaves $inst }
+  if {[string match clock_stage_* $name]} { lappend stages $inst }
+  if {[string match clock_branch_* $name]} { lappend branches $inst }
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-mend_clock_leaves cts $::env(CTS_LEAF_SLEW_PS) $::env(CTS_CLUSTER_DIAMETER) $::env(CTS_LEAF_DISTANCE)
+size_clock_cells $branches $::env(CLOCK_TRUNK_SIZES) $::env(CLOCK_TRUNK_SLEW_PS)
+size_clock_cells $gates $::env(CLOCK_GATE_SIZES) $::env(CLOCK_GATE_SLEW_PS)
+size_clock_cells $stages $::env(CLOCK_LEAF_SIZES) $::env(CLOCK_GATE_SLEW_PS)
+size_clock_cells $leaves $::env(CLOCK_LEAF_SIZES) $::env(CTS_LEAF_SLEW_PS)
+detailed_placement
 estimate_parasitics -placement
 
 # Setup is reported with scan_en held low as in the functional mode, and
@@ -61,142 +70,12 @@ proc report_tree {} {
 
 report_tree
 
-# SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own, below the clock gate that it had, on
-# the tree net whose buffers reach the mean clock arrival of the registers
-# that write and read it.
-proc register_clock {iterm} {
-  foreach pin [[$iterm getInst] getITerms] {
-    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
-      return $pin
-    }
-  }
-  return ""
-}
-
-proc arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-proc tree_nets {root buffer} {
-  set pending [list $root]
-  set nets {}
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $buffer} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set hookups {}
-foreach entry $sram_clocks {
-  lassign $entry sram pin_name root
-  set cell [get_cells [$sram getName]]
-  set registers {}
-  foreach start [get_fanin -to [get_pins -of_objects $cell -filter "direction==input"] -startpoints_only -flat] {
-    lappend registers [sta::sta_to_db_pin $start]
-  }
-  foreach end [get_fanout -from [get_pins -of_objects $cell -filter "direction==output"] -endpoints_only -flat] {
-    set iterm [sta::sta_to_db_pin $end]
-    if {$iterm ne "NULL"} { lappend registers [register_clock $iterm] }
-  }
-  set total 0.0
-  set count 0
-  foreach iterm $registers {
-    if {$iterm in {"" NULL} || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
-    set total [expr {$total + [arrival $iterm]}]
-    incr count
-  }
-  if {$count == 0} {
-    error "no registers found around [$sram getName]"
-  }
-  set target [expr {$total / $count}]
-
-  set candidates {}
-  foreach net [tree_nets $root $clock_buffer] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $clock_buffer} {
-        lappend candidates [list [arrival [$inst findITerm Y]] $net]
-        break
-      }
-    }
-  }
-  if {![llength $candidates]} {
-    lappend candidates [list $target $root]
-  }
-
-  set pin [$sram findITerm $pin_name]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set name [string map {\\ {} . _ / _ [ _ ] _} [$sram getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_clock_buffer]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$pin_x + $side * 3 * $dbu}] $pin_y
-  $buffer setPlacementStatus PLACED
-  lappend hookups [list $pin [$buffer findITerm A] $target $candidates $count]
-}
-
-# Each SRAM takes the net on which a tree buffer has the arrival nearest the
-# registers' mean. The wire to the SRAM adds delay, so the choice is made
-# once more against the target less the miss of the first try.
-proc nearest {candidates time} {
-  set found ""
-  foreach candidate $candidates {
-    lassign $candidate arrival net
-    if {$found eq "" || abs($arrival - $time) < $best} {
-      set best [expr {abs($arrival - $time)}]
-      set found $net
-    }
-  }
-  return $found
-}
-
-set best [dict create]
-set miss [dict create]
-foreach round {first second} {
-  foreach hookup $hookups {
-    lassign $hookup pin input target candidates
-    set aim $target
-    if {$round eq "second"} { set aim [expr {$target - [dict get $miss $pin]}] }
-    $input connect [nearest $candidates $aim]
-  }
-  estimate_parasitics -placement
-  foreach hookup $hookups {
-    lassign $hookup pin input target
-    set error [expr {[arrival $pin] - $target}]
-    if {$round eq "first"} { dict set miss $pin $error }
-    if {![dict exists $best $pin] || abs($error) < abs([lindex [dict get $best $pin] 0])} {
-      dict set best $pin [list $error [$input getNet]]
-    }
-    $input disconnect
-  }
-}
-foreach hookup $hookups {
-  lassign $hookup pin input target candidates count
-  set feed [lindex [dict get $best $pin] 1]
-  $input connect $feed
-  puts [format "%s fed from %s, %d registers at %.1f ps mean arrival" [[$pin getInst] getName] \
-    [$feed getName] $count $target]
-}
-
 # reg_clk insertion delay
 # In the shift mode both clocks come from one source, and the register
 # port's held values (reg_clk) feed core_clk registers. reg_clk's tree is
-# small and reaches its registers about 220 ps before core_clk's, so stages
-# of delay go in at its root until the mean arrivals of the two clocks'
-# registers meet.
+# small and reaches its registers well before core_clk's, so stages of delay
+# go in at its root until the mean arrivals of the two clocks' registers
+# meet.
 proc mean_arrival {clock} {
   set total 0.0
   set count 0
@@ -246,9 +125,11 @@ detailed_placement
 estimate_parasitics -placement
 report_tree
 
-foreach entry $sram_clocks {
-  lassign $entry sram pin_name
-  puts [format "%s clock arrival %.1f ps" [$sram getName] [arrival [$sram findITerm $pin_name]]]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    puts [format "%s clock arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
 }
 report_corners "tree"
 

@@ -21,9 +21,26 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -scenes slow
 global_route -start_incremental
 repair_design
+
+# Setup is repaired with the coupling of the top level's wires on the
+# reserved M7 tracks added to M6 and M7, which the extraction of the block
+# alone does not see (specification, Timing closure margins).
+set rc_rules [read [set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]]]
+close $rc_file
+set plain_rc {}
+foreach {layer added} $::env(FILLED_TRACK_CAPACITANCE) {
+  regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $rc_rules -> resistance capacitance
+  lappend plain_rc $layer $resistance $capacitance
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance + $added}]
+}
+estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+foreach {layer resistance capacitance} $plain_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*]

@@ -161,6 +161,39 @@ proc serpentine {units} {
   return $order
 }
 
+# Flops are chained gate by gate: the groups of one strip follow the
+# serpentine by their centres, and each group's flops follow it in turn. A
+# hop between two flops of one gate then sees little clock skew, while a hop
+# across gates needs hold delay for the skew between their trees, which
+# put most of the hold cells on scan inputs when the chain ignored the gates.
+proc clock_gate_of {flop} {
+  set driver [driver_of [[$flop findITerm CLK] getNet]]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc gated_serpentine {units} {
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [clock_gate_of [lindex $unit 2 0]] $unit
+  }
+  set group_units {}
+  foreach gate [lsort [dict keys $groups]] {
+    set members [dict get $groups $gate]
+    set x 0
+    set y 0
+    foreach unit $members {
+      incr x [lindex $unit 0]
+      incr y [lindex $unit 1]
+    }
+    set count [llength $members]
+    lappend group_units [list [expr {$x / $count}] [expr {$y / $count}] [serpentine $members]]
+  }
+  return [serpentine $group_units]
+}
+
 # balance
 set core_flops [dict get $segments core_clk]
 set register_flops [dict get $segments reg_clk]
@@ -177,7 +210,7 @@ set mean_x 0
 foreach unit $register_units { set mean_x [expr {$mean_x + [lindex $unit 0]}] }
 set mean_x [expr {$mean_x / max(1, [llength $register_units])}]
 set register_chain [expr {min($chains - 1, max(0, int(($mean_x - [$core_box xMin]) * $chains / [$core_box dx])))}]
-set register_order [serpentine $register_units]
+set register_order [gated_serpentine $register_units]
 
 # Strips are cut from the core units sorted by x. A cut never splits a
 # synchronizer pair: the nearest single flop is taken in its place.
@@ -197,7 +230,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr count [llength [lindex $pending $index 2]]
     set pending [lreplace $pending $index $index]
   }
-  lappend orders [serpentine $strip]
+  lappend orders [gated_serpentine $strip]
 }
 
 # stitching
