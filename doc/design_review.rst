@@ -197,3 +197,60 @@ Second review
        has the sync copy a half-written transition.
      - Any write to an armed shadow set clears the arm bit in the same access.
      - test=registers (disarm by a shadow write), test=commit_race
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan of release 1.1 (clock power recovery) was reviewed in the same way.
+Release 1.1 is not complete; the last column says what has been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 36
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - The only clock power figure at the clock tree stage was taken with
+       default activity and every gate open, so a gate moved towards its
+       registers looks neutral there and costs power on the workload, where
+       many gates stay closed.
+     - Clock power is read on the workload's activity at the clock tree
+       stage, and it is one of the stage's stop criteria.
+     - ``make clock-report``, which runs the workload at gate level on the
+       database's own netlist: release 1.0's clock tree database 6.67 mW
+       (21.5 mW with every gate open), its final database 6.44 mW (sign-off
+       6.45 mW); the trees of release 1.1 in runs/tree-1.rst.
+   * - C2
+     - A baseline on release 1.0's final database would mean both whole-die
+       routes again, with the router's memory leaving no room for a second
+       route beside it.
+     - The baseline runs on release 1.0's clock tree database, and 1.0's
+       final figures are quoted from close-2b and views-1. The RTL change
+       and the new stage keys come before any build.
+     - runs/tree-1.rst (baseline on release 1.0's kept databases; the RTL
+       change and the netlist keys landed before the first build of 1.1).
+   * - C3
+     - The filled-track setup loss (36.7 ps at the 99th percentile, 65.1 ps
+       at worst) is left to the routed ECO, which then changes cells on
+       every run and forces a second whole-die route.
+     - The loss is taken up before detailed routing, and two routes are
+       budgeted until a run shows the ECO changing nothing.
+     - Open: not yet run.
+   * - C4
+     - A gate that drives its registers directly reaches them a stage early,
+       so the tree builder pads ahead of the gate with buffers that run every
+       cycle, and no slew repair mends a gate's own net.
+     - One sized leaf level stays below every gate.
+     - ``flow/clock_tree.tcl`` (specification, Clock tree) and
+       ``make clock-report``: every register passes the same seven cells and
+       no gate drives a register (runs/tree-1.rst).
+   * - C5
+     - The leakage ECO's goal stands just below release 1.0's closed
+       database, and release 1.1's closed database will leak less, so an ECO
+       that raised leakage could still pass.
+     - The bar is set below the sign-off leakage of release 1.1's closed
+       database before the ECO's sign-off run.
+     - Open: release 1.1 has no closed database yet.

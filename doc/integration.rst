@@ -7,9 +7,7 @@ clock trees and eight SRAM macros in a row along its south edge. The hand-off
 views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC
 of both modes) are taken from the database of the leakage-recovery ECO, which
 swaps cell flavours only and moves no pin, wire or obstruction. ``make
-views`` writes them to build/wte/views; none is committed. The RTL that goes
-with them is rtl/ with the patch in eco/ applied (``make eco-rtl``), which
-changes the RTL assertions only. The ports and their contracts are specified
+views`` writes them to build/wte/views; none is committed. The ports and their contracts are specified
 in the interface specification.
 
 Outline and pins

@@ -499,6 +499,16 @@ extraction and sign-off's (2.9 ps at most) and the estimated wires of the
 nets that it changes. Without the filled tracks in the ECO, setup on route-2
 failed by 15.8 ps at SS and hold by 3.8 ps at FF on the reserved-track copy.
 
+Left to the ECO, the filled tracks made it change cells on every run, and
+each change cost a second route of the whole die. Global routing therefore
+repairs setup with their coupling already counted. On close-2b's final
+database the wires on the reserved tracks added 0.504 pF of coupling to
+2,451 nets, and the signal wires on M6 and M7, which take nearly all of it,
+total 35,646 um (34,791 on M6), so the tracks add 0.014 fF per um. The setup
+repair at global route raises the capacitance of M6 and M7 by twice that,
+0.028 fF per um, as the late copy counts the coupling. Hold is repaired
+without it, since the early copy drops the coupling.
+
 Power grid
 ----------
 
@@ -549,34 +559,106 @@ key SRAM. In the switcher the top level's own drop adds to the block's, so the
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the north edge. Its tree is built with a
-single buffer size on M5 and M6, whose wires have far less resistance than the layers
-below. The SRAM clock pins are taken off the tree before clock tree synthesis
-and joined to the register tree afterwards, so that the macros are not clocked
-ahead of the registers that capture their read data. The clock gates are
-explicit wrappers, one for each register group with a common enable, with
-their test enable on ``scan_en``. ``reg_clk`` has a small tree at the north
+``core_clk`` enters at the middle of the north edge. Its tree is built by the
+flow's own script (``flow/clock_tree.tcl``) in fixed levels, so that every
+register and SRAM clock pin sits behind the same seven cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - placement
+     - sizes (slew target at SS)
+   * - root
+     - one buffer beside the port
+     - at the port
+     - ``BUFx16f``
+   * - trunk
+     - an H-tree: a tap at the core's centre drives the taps of its east and
+       west halves, and each of those the taps of its four quarters
+     - at the centre of each region
+     - ``BUFx12`` to ``BUFx24`` (35 ps)
+   * - branches
+     - each quarter's tap drives one branch buffer for each cluster of at
+       most 10 gates within 60 um
+     - at the cluster's centre
+     - ``BUFx12`` to ``BUFx24`` (35 ps)
+   * - gates
+     - the RTL's clock gates, a gate with more than 8 leaves or leaves
+       spread over more than 50 um being cloned; a ``BUFx4``-based stage
+       buffer stands in a gate's place for the registers that no gate drives
+     - at the centre of their leaves
+     - ``ICGx1`` to ``ICGx5`` (45 ps)
+   * - leaves
+     - one buffer for each cluster of at most 32 clock pins within 40 um
+     - at the cluster's centre
+     - ``BUFx2`` to ``BUFx12`` (40 ps)
+
+Spans are width plus height. A cluster is halved across its longer side
+until it meets its count and span, and a cell whose place falls on an SRAM
+is moved to the macro's edge. Each cell takes the smallest size of its list
+whose loads meet the slew target, judged again after every larger size
+below it. A cloned gate keeps the gate's enable and test enable, so the RTL
+does not change.
+
+Each choice answers a cause found in release 1.0's tree, which the stock
+tree builder made (``make clock-report`` on its clock tree database):
+
+- Every cell was a ``BUFx12``, and below each gate stood a tree of its own
+  built as levels of pairs, so a register passed 8 to 12 cells (mean
+  arrival 445.8 ps at SS with placement parasitics) and 1,434 of the 2,486
+  ``core_clk`` buffers drove eight pins or fewer. One sized leaf level
+  below each gate replaces those trees.
+- The gates are closed most of the time. On the workload the clock group
+  drew 6.67 mW, against 21.5 mW with every gate open, so a buffer below a
+  gate costs a third of one above it. The trunk above the gates is kept to
+  a few strong taps, and the many cells below the gates are sized to their
+  loads.
+- A gate that drove its registers directly would reach them one cell early.
+  The tree builder balanced that with pads ahead of the gate, which run every
+  cycle (three of them ahead of a lane gate on close-2b's worst setup path).
+  One sized leaf level stays below every gate and the stage buffers stand in
+  for gates on the free registers, so no pad is needed.
+- The H-tree's taps sit at region centres, so the wires from a tap to its
+  children are equal and the gates' clocks arrive in step whatever the
+  region's load. The branch level keeps crowded regions (the register file's
+  many small gates) at the same depth as sparse ones.
+- Hold repair after the tree added 11,064 cells, 9,560 of them on scan
+  inputs, where a chain stitched by location hopped between flops of
+  different gates. The chains now follow the gates (Scan and threshold
+  voltage), so most scan hops join two flops of one gate.
+
+The SRAM clock pins are clustered with the registers of their gate, so they
+sit behind the same cells as the registers that write and read them.
+``reg_clk`` has a tree of the same kind, without the trunk, at the north
 edge for the register port.
 
-Leaves are clustered by count (16 registers) and diameter (20 um), and the
-tree's buffers keep off the SRAMs. A leaf buffer that still stands more than
-10 um from the centre of its registers is moved there, and split in two if
-its registers spread over more than 20 um. The clock pin slew limit of the
-specification (60 ps at TT) thereby holds with the leaves' short wires.
+The tree is judged by ``make clock-report`` at the clock tree stage and on
+the final database against release 1.0's figures from the same script: the
+mean insertion of ``core_clk`` at SS at least a fifth below release 1.0's
+(445.8 ps at the clock tree stage and 411.3 ps on the final database, so
+356.6 and 329.0 ps), the hold cells of all stages at most half of release
+1.0's (11,903 on its final database, so 5,951), and the clock group's power
+at TT on the workload at most 5.0 mW on the hand-off database, as sign-off
+reads it (release 1.0: 6.45 mW).
 
 In the shift mode both clocks come from the tester's one source, and the
 register port's held values (``reg_clk``) feed ``core_clk`` registers. The
-``reg_clk`` tree alone would reach its registers about 260 ps before
-``core_clk`` reaches its own, so ``BUFx4`` delay stages at the root of
-``reg_clk`` bring the mean arrivals of the two clocks' registers within one
-stage of each other. The lockup latches at the ends of the ``reg_clk`` chain
-segment then also see balanced clocks.
+``reg_clk`` tree alone would reach its registers well before ``core_clk``
+reaches its own, so ``BUFx4`` delay stages at the root of ``reg_clk`` bring
+the mean arrivals of the two clocks' registers within one stage of each
+other. The lockup latches at the ends of the ``reg_clk`` chain segment then
+also see balanced clocks.
 
 Scan and threshold voltage
 --------------------------
 
-Full scan uses eight chains balanced to within one flop, stitched by location
-after global placement. Flops are swapped to ``SDFH``, which has only an
+Full scan uses eight chains balanced to within one flop, stitched after
+global placement. Each chain takes a strip of the core, and within a strip
+the flops are chained gate by gate: the groups follow a serpentine by their
+centres, and the flops of each group follow one in turn. A scan hop then
+mostly joins two flops of one clock gate, whose clocks arrive together. Flops are swapped to ``SDFH``, which has only an
 inverted output, so every chain inverts at each stage. A ``DLLx1`` lockup
 latch stands at each end of the reg_clk segment, which lies inside its chain
 so that every ``scan_in`` and ``scan_out`` meets a core_clk flop.

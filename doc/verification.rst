@@ -76,29 +76,21 @@ output register (limit 20), the commit within 1,000 cycles, and that the
 staging buffer, the FIFO and the skid buffer never overflow. These fire in
 every bench run, and each was seen to fire on a broken copy of the RTL.
 
-In the frozen RTL, from which the closed database was built, the assertions
-judge whenever the local reset is low, also before any reset has acted.
-From a random start state they can then judge a state that the design never
-reaches after a reset: with ``+verilator+rand+reset+2`` and seeds 3, 6 and 7,
-every one of the twelve bench runs stopped at time 0 on the fetch input's
-assertion that each select copy of the skid buffer equals ``spare_valid``
-(``tests/random_start`` on rtl/: 36 of 36 runs failed). The bench's own
-random start (seed 5 of the reset_both run) does not meet it.
-
-The RTL of the hand-off database is therefore rtl/ with the patch
-``eco/rtl_assertions.patch``, which ``make eco-rtl`` applies to a copy. It gives
-each module with assertions a simulation flag that is set while the module's
-reset is high, and the assertions judge only once it is set. Yosys reads the
-RTL without assertions, so the flag drives nothing and the netlist does not
-change; the sign-off configuration of the ECO, ``signoff/wte_eco.toml``,
-reads the patched copy, and its rtl and equiv checks prove the ECO's netlist
-against it. On the patched copy all 36 runs from seeds 3, 6 and 7 pass
-(``make random-start``, which CI runs), and two broken copies of it still
-fire their assertions after the reset (a select copy loaded on the wrong
-condition, at 3,611 ns; the FIFO's stored count not decremented on a read, at
-3,619 ns, in the reset_both run from seed 3). The closed database's own
-configuration, ``signoff/wte.toml``, keeps the frozen rtl/, whose bench runs
-pass from their configured start states.
+Each module with assertions has a simulation flag that is set while the
+module's reset is high, and its assertions judge only once the flag is set.
+Without the flag (release 1.0's RTL) the assertions judged whenever the local
+reset was low, also before any reset had acted, and so judged states that the
+design never reaches after a reset: with ``+verilator+rand+reset+2`` and
+seeds 3, 6 and 7, every one of the twelve bench runs stopped at time 0 on the
+fetch input's assertion that each select copy of the skid buffer equals
+``spare_valid`` (36 of 36 runs failed). The bench's own random start (seed 5
+of the reset_both run) does not meet it. With the flag all 36 runs pass
+(``make random-start``, ``tests/random_start``, which CI runs; 48 s at commit
+66f2537), and two broken copies still fire their assertions after the reset (a
+select copy loaded on the wrong condition, at 3,611 ns; the FIFO's stored
+count not decremented on a read, at 3,619 ns, in the reset_both run from seed
+3; run at commit 3c50633 on the same gate). Yosys reads the RTL without
+assertions, so the flag leaves no cell.
 
 Project scripts
 ---------------
@@ -112,8 +104,8 @@ Project scripts
      - an Icarus run of the RTL from X, in which no control output is
        unknown after reset
    * - ``tests/random_start``
-     - every bench run of the ECO's RTL from the random start states 3, 6
-       and 7, in which the frozen RTL's assertions fired at time 0
+     - every bench run of the RTL from the random start states 3, 6 and 7,
+       in which release 1.0's assertions fired at time 0
    * - ``tests/scan_shift``
      - a shift through each of the eight chains of the placed netlist, with
        its length and inversion
@@ -143,8 +135,8 @@ gave 100% of lines (894 of 894) and 99.7% of branches (375 of 376). The
 branch not taken is the saturation of the overrun counter in the register
 file, which needs 65,535 overruns.
 
-On the ECO's patched RTL the record run of ``signoff/wte_eco.toml`` (commit
-3c50633) gave 100% of lines (918 of 918) and 97.9% of branches (376 of 384).
+With the assertion gates (then a patch of release 1.0's hand-off RTL) the
+record run of ``signoff/wte_eco.toml`` (commit 3c50633) gave 100% of lines (918 of 918) and 97.9% of branches (376 of 384).
 Beside the overrun counter, the seven branches not taken are the assertion
 gates' own, in which the local reset is low before it has ever been high;
 the bench's configured runs do not reach that state (coverage was not

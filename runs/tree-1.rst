@@ -1,0 +1,147 @@
+Clock tree of release 1.1
+=========================
+
+Release 1.0's clock tree came from the stock tree builder with a single
+buffer size. ``make clock-report`` on its clock tree database (the
+``4_cts.odb`` kept from close-2b's build, placement parasitics) and on its
+final database gives the baseline. The workload's activity comes from the
+bench's workload run at gate level on each database's own netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock tree stage
+     - final database
+   * - core_clk mean arrival at SS, registers (ps)
+     - 445.8 (383.0 to 492.5)
+     - 411.3 (spread 105.0)
+   * - cells from the port to a register
+     - 8 to 12
+     - 8 to 12
+   * - core_clk clock buffers
+     - 2,486 ``BUFx12``
+     - 2,494 ``BUFx12``, 6 SLVT
+   * - clock power at TT, workload (default activity)
+     - 6.67 mW (21.5 mW)
+     - 6.44 mW (21.2 mW; sign-off 6.45 mW)
+   * - hold cells (``hold*``)
+     - 11,352
+     - 11,903
+
+With every gate open the clock group would draw three times what it draws on
+the workload, so cells below a gate cost about a third of cells above one.
+Of the 11,352 hold cells at the clock tree stage, 9,560 drove a scan input:
+the chains were stitched by location and hopped between flops of different
+gates, whose trees were built apart.
+
+Tree builds
+-----------
+
+The tree of ``flow/clock_tree.tcl`` was first built without the repairs
+that follow it in ``flow/cts.tcl``, timed at SS and FF with placement
+parasitics; the first two builds below stand on release 1.0's placement, the
+others on release 1.1's. The decisive builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - mean (ps)
+     - earliest to latest (ps)
+     - hold endpoints under 15 ps
+   * - first
+     - trunk of clusters, gates not cloned
+     - 376.9
+     - 294.1 to 449.2
+     -
+   * - H-tree
+     - trunk as an H-tree (halves, then quarters), one branch buffer per
+       cluster of gates, gates cloned over 50 um or 8 leaves, every cell
+       judged again in each sizing round
+     - 357.6
+     - 294.1 to 402.4
+     - 11,557 (8,864 on scan inputs)
+   * - chains by gate
+     - the same tree on a placement whose chains follow the gates
+     - 356.5
+     - 294.6 to 399.1
+     - 4,830 (2,292 on scan inputs)
+   * - no centre tap
+     - the root beside the port drives the taps of the two halves
+     - 368.6
+     - 301.7 to 411.6
+     - 4,913
+   * - no root
+     - the port drives the centre tap over 82 um
+     - 388.9
+     - 326.9 to 431.4
+     - 4,828
+
+Without a centre tap the root's net reaches the halves' taps with 151 ps of
+slew, and without a root the port's driving cell (``BUFx2``) takes the 82
+um to the centre. Both cost more than the cell that they save. With a gate
+span of 80 um and 12 leaves, 84 of the gates missed their slew target at
+``ICGx5``, so the span is 50 um and 8 leaves, which clones 189 gates. The
+clock group then drew 4.08 mW on the workload (H-tree build), so the copies
+cost little beside the trunk.
+
+Clock tree stage
+----------------
+
+The stage as committed (commit a0e5fa5, ``make cts``, 13 min for the tree
+and its repairs on eight threads, 2 min for shift hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - core_clk mean arrival at SS (ps)
+     - 445.8
+     - 356.5
+   * - earliest to latest at SS (ps)
+     - 383.0 to 492.5
+     - 294.6 to 399.1
+   * - cells from the port to a register
+     - 8 to 12
+     - 7
+   * - clock buffers, core_clk
+     - 2,486 ``BUFx12``
+     - 79 trunk (33 ``BUFx12``, 26 ``BUFx16f``, 20 ``BUFx24``), 1,285 leaves
+       (``BUFx2`` to ``BUFx12``), 8 stage buffers, 2 roots
+   * - clock gates
+     - 319 ``ICGx1``
+     - 319 and 189 copies, ``ICGx1`` to ``ICGx5``
+   * - clock wire, HPWL (um)
+     - 47,184
+     - 41,110
+   * - clock power at TT, workload (mW)
+     - 6.67
+     - 4.10
+   * - setup at SS after the tree, before repair (ps)
+     - -105.1
+     - -47.7
+   * - hold at FF after the tree, before repair (ps)
+     - -54.5 (TNS -62,620)
+     - -74.5 (TNS -33,921)
+   * - setup buffers of the repair
+     - 628
+     - 33
+   * - hold cells, functional and shift
+     - 11,352
+     - 4,947 (4,672 and 275)
+   * - after repair, setup at SS / hold at FF (ps)
+     - -25.5 / -2.2
+     - 0 / 0
+
+The mean arrival at the clock tree stage lies 20.03% below release 1.0's,
+within 0.1 ps of the aim of a fifth. The trunk's cells take about 40 ps each
+at SS, so a cell less on the path would bring more than any sizing.
+``repair_design`` after the tree put 235 buffers (``load_slew``, ``wire``),
+204 of them ``BUFx24``, against 74 in release 1.0; which nets they serve was
+not examined.
+
+Global routing and detailed routing of this tree follow in later records.

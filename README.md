@@ -25,11 +25,11 @@ timing reports (`make views`, `make timing-reports`) are those of run views-1,
 and the integration notes (doc/integration.rst) give the chip team's figures
 from them. What stays open or unchecked is listed under Open items below.
 
-The RTL is frozen at commit f52af85, and the closed database is built from
-it. The RTL of the hand-off database is that RTL with the patch in eco/
-(`make eco-rtl`), which starts the RTL assertions only once the reset has
-acted and changes no logic; the ECO's sign-off proves its netlist against
-the patched RTL. Run close-1 rebuilt the layout from its
+Release 1.0 is built by `make` at commit e73f3cb, which also carries its
+own README. Its RTL is frozen at commit f52af85, and the closed database is
+built from it. The RTL of its hand-off database is that RTL with the patch
+eco/rtl_assertions.patch of that commit (`make eco-rtl` there), which starts
+the RTL assertions only once the reset has acted and changes no logic. Run close-1 rebuilt the layout from its
 placement with the closure flow: the clock tree balances reg_clk to
 core_clk and keeps its leaves at their registers, hold is repaired in the
 shift mode as well as the functional one, setup and hold are repaired to
@@ -44,6 +44,41 @@ clock leaf buffers of the pixel output and fetch_space registers, for the
 port skew (runs/close-2.rst). The leakage-recovery ECO on that database
 made 29,613 flavor swaps: RVT 90.44% of cells, leakage at TT 1.283 to 1.120
 mW and at SS, 100 C 2.492 to 1.604 mW.
+
+**Release 1.1, in progress: clock power recovery.** Main now builds the
+next release, whose databases are not signed off: release 1.0 at commit
+e73f3cb stays the signed-off hand-off. Release 1.1 keeps the RTL's function,
+the outline, the floorplan and the macros, and changes the clock tree and
+everything after it:
+
+- The assertion gate now stands in rtl/ (release 1.0's random start seeds 3,
+  6 and 7 failed 36 of 36 bench runs there), and the stages after synthesis
+  are keyed on the synthesized netlist instead of the RTL text.
+- The clock tree is the flow's own (`flow/clock_tree.tcl`, specification,
+  Clock tree): an H-tree trunk, one sized leaf level below every clock gate,
+  seven cells from the port to every register. The scan chains follow the
+  clock gates, and global routing repairs setup with the coupling of the
+  reserved M7 tracks counted.
+- `make clock-report` measures a tree on any database, with clock power on
+  the workload run at gate level on that database's netlist.
+
+| figure | release 1.0 | release 1.1 | run |
+|---|---|---|---|
+| clock power at TT on the workload, clock tree stage | 6.67 mW | 4.10 mW | tree-1 (`make clock-report`) |
+| clock power at TT on the workload, hand-off database | 6.45 mW (sign-off) | not yet routed | close-2b, wte_eco |
+| core_clk mean arrival at SS, clock tree stage | 445.8 ps | 356.5 ps (aim 356.6) | tree-1 |
+| core_clk mean arrival at SS, final database | 411.3 ps (own script), 384.2 ps (sign-off) | not yet routed | views-1, tree-1 |
+| earliest to latest arrival at SS, clock tree stage | 383.0 to 492.5 ps | 294.6 to 399.1 ps | tree-1 |
+| clock buffers, core_clk | 2,486 BUFx12 | 79 trunk (BUFx12 to BUFx24), 1,285 leaves (BUFx2 to BUFx12) | tree-1 |
+| clock gates | 319 ICGx1 | 319 and 189 copies, ICGx1 to ICGx5 | tree-1 |
+| hold cells, clock tree stage | 11,352 | 4,947 | tree-1 |
+| hold cells, final database (aim for 1.1: at most 5,951) | 11,903 | not yet routed | tree-1 |
+| setup and hold after the clock tree stage's repairs | -25.5 / -2.2 ps | 0 / 0 ps | tree-1 |
+| total power at TT, leakage at TT and at SS 100 C, cells, wire length, rebuild time | 44.81 mW, 1.120 and 1.604 mW (after the leakage ECO), 117,283 cells | not yet routed | close-2b |
+
+On main, `make signoff` now builds release 1.1's databases, which have not
+yet been routed or signed off, so it is expected to fail until they are. The
+figures and targets below are release 1.0's.
 
 ## Targets and results
 
@@ -184,10 +219,10 @@ These stay open or unchecked in release 1.0:
   are below the specification's approximate 666 and 499.
 - Synthesis gives 103,015 cells against the plan's estimate of about 50,000
   (sign-off's bar is 150,000).
-- The frozen rtl/, from which the closed database is built, keeps its
-  assertions ungated: from random start seeds 3, 6 and 7 they fire at time 0
-  (`tests/random_start` on rtl/). The gate is in the ECO's patched RTL only,
-  because a change to rtl/ rebuilds the layout.
+- Release 1.0's frozen RTL, from which its closed database is built, keeps
+  its assertions ungated: from random start seeds 3, 6 and 7 they fire at
+  time 0. The gate is in its ECO's patched RTL only. Release 1.1 moves the
+  gate into rtl/.
 - The views were not read back into a top-level timing run; flat timing
   with the top, crosstalk noise from the top's buses, DRC and LVS in the
   chip, dynamic IR drop and leakage against a chassis budget were not
@@ -210,7 +245,6 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | command | what it does |
 |---|---|
 | `make ci-bench` | `signoff run signoff/wte.toml --only lock,design,bench,mutants,coverage` |
-| `make ci-eco-bench` | the ECO's patched RTL: `signoff run signoff/wte_eco.toml --only lock,design,bench`, and `make random-start` |
 | `make place` | synthesis through detailed placement under `build/wte/` |
 | `make ci-flow` | synthesis through scan insertion, and the Vt mix |
 | `make ci-early` | `signoff run --early` on the placed database |
@@ -223,15 +257,16 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | `make timing-reports` | SS, TT and FF timing reports of the leakage ECO's database in both modes, with each clock's insertion |
 | `make bench-layers3` | the twelve bench runs at `LAYERS = 3` (outside CI) |
 | `make four-state` | the four-state simulation of the RTL |
-| `make eco-rtl` | the ECO's RTL: a copy of rtl/ with the patches in eco/, and its design description, under `build/wte/eco_rtl/` |
-| `make random-start` | every bench run of the ECO's RTL from random start seeds 3, 6 and 7 |
+| `make random-start` | every bench run of the RTL from random start seeds 3, 6 and 7 |
+| `make clock-report` | the clock tree of a database (`CLOCK_REPORT_ODB`, by default `4_cts.odb`): arrivals at SS, TT and FF, cells passed, buffers and gates by size and fanout, repair cells, and clock power at TT on the workload run at gate level on its netlist |
 | `make scan-shift` | the scan shift simulation through every chain |
 | `make utilization`, `make m7-tracks` | utilization of the final core, and no wire on a reserved M7 track |
 | `make m7-aggressors` | setup and hold with a wire on every reserved M7 track |
 | `make vt-mix` | the SLVT share of a stage's database (and an RVT floor when `VT_RVT_MIN_PERCENT` is set) |
 | `make picture` | copies the picture of the leakage-recovery ECO's database to doc/ |
 
-The test command that CI runs is `.ci/run`, which calls the five `ci-` targets
+The test command that CI runs is `.ci/run`, which calls `make ci-bench`,
+`make random-start`, `make ci-flow`, `make ci-early` and `make ci-floorplan`
 in turn. Each flow stage is redone when the content of its inputs changes.
 
 ## Layout of the repository
@@ -240,7 +275,6 @@ in turn. Each flow stage is redone when the content of its inputs changes.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | patches to the frozen RTL for the leakage-recovery ECO's database (assertions only) |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC for the functional and scan shift modes |
