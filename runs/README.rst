@@ -228,6 +228,17 @@ that changed the design.
      - 117,283
      -
 
+   * - tree-1 (release 1.1: own clock tree, chains by gate)
+     - a0e5fa5
+     - global route
+     - +20.3
+     - 0
+     - +14.1 (FF)
+     - 0
+     -
+     - 108,382
+     - 20,974
+
 Records
 -------
 
@@ -242,3 +253,4 @@ Records
 * :doc:`close-1` (closure flow: balanced clocks, shift hold, margins, ECO with the reserved tracks filled)
 * :doc:`close-2` (the whole die routed again after the ECO, the swap ECO, port skew, SIGNOFF PASS)
 * :doc:`views-1` (hand-off views and timing reports of the leakage ECO's database)
+* :doc:`tree-1` (release 1.1: release 1.0's clock tree measured, the own tree, scan chains by gate)

@@ -144,4 +144,19 @@ at SS, so a cell less on the path would bring more than any sizing.
 204 of them ``BUFx24``, against 74 in release 1.0; which nets they serve was
 not examined.
 
-Global routing and detailed routing of this tree follow in later records.
+Global routing
+--------------
+
+``make global-route`` (shift hold, then the functional repairs, each session
+routing the die) left no overflow. Its setup repair ran with the
+filled-track capacitance on M6 and M7 and inserted 128 buffers; hold added
+242 cells in the shift session and 94 in the functional one, so 5,283 hold
+cells stand before detailed routing (release 1.0: 11,352 at the clock tree
+stage and 11,903 on its final database). With global route parasitics and
+the plain capacitance, the worst setup slack at SS is +20.3 ps and the worst
+hold slack at FF +14.1 ps, against repair margins of 20 and 15 ps. The
+database holds 108,382 cells besides taps and macros (release 1.0: 117,219
+at the same stage), and the global route's wire length is 761,895 um. The
+latest register clock reads 431.4 ps at SS with global route parasitics,
+against 399.1 ps with placement parasitics, so the mean insertion on the
+routed database is the figure to watch.
