@@ -68,6 +68,11 @@ others on release 1.1's. The decisive builds:
      - 356.5
      - 294.6 to 399.1
      - 4,830 (2,292 on scan inputs)
+   * - tighter slews
+     - trunk 25 ps, gates and leaves 35 ps (66 trunk taps at ``BUFx24``)
+     - 355.4
+     - 296.2 to 402.9
+     - 4,629
    * - no centre tap
      - the root beside the port drives the taps of the two halves
      - 368.6
@@ -81,7 +86,9 @@ others on release 1.1's. The decisive builds:
 
 Without a centre tap the root's net reaches the halves' taps with 151 ps of
 slew, and without a root the port's driving cell (``BUFx2``) takes the 82
-um to the centre. Both cost more than the cell that they save. With a gate
+um to the centre. Both cost more than the cell that they save. Tighter slew
+targets bought 1.1 ps, as 56 trunk nets stay above 25 ps even at ``BUFx24``:
+the trunk's wires, not its cells, set its delay. With a gate
 span of 80 um and 12 leaves, 84 of the gates missed their slew target at
 ``ICGx5``, so the span is 50 um and 8 leaves, which clones 189 gates. The
 clock group then drew 4.08 mW on the workload (H-tree build), so the copies
@@ -141,8 +148,10 @@ The mean arrival at the clock tree stage lies 20.03% below release 1.0's,
 within 0.1 ps of the aim of a fifth. The trunk's cells take about 40 ps each
 at SS, so a cell less on the path would bring more than any sizing.
 ``repair_design`` after the tree put 235 buffers (``load_slew``, ``wire``),
-204 of them ``BUFx24``, against 74 in release 1.0; which nets they serve was
-not examined.
+204 of them ``BUFx24``, against 74 such buffers and 665 ``fanout`` buffers
+in release 1.0. 204 of the 235 drive test enable pins of flops and gates
+(``scan_en``, static in the functional mode), 21 gate enables and 10 other
+nets.
 
 Global routing
 --------------
