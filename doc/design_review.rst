@@ -238,7 +238,12 @@ Release 1.1 is not complete; the last column says what has been run so far.
        every run and forces a second whole-die route.
      - The loss is taken up before detailed routing, and two routes are
        budgeted until a run shows the ECO changing nothing.
-     - Open: not yet run.
+     - Global routing repairs setup with the filled tracks' coupling on M6
+       and M7 (specification, Timing closure margins); at global route
+       setup +20.3 ps at SS with the plain capacitance (runs/tree-1.rst).
+       Open: the closure ECO's first run on the routed database read the
+       tree's nets without parasitics and stopped, so its count of changed
+       cells is not known.
    * - C4
      - A gate that drives its registers directly reaches them a stage early,
        so the tree builder pads ahead of the gate with buffers that run every

@@ -25,14 +25,31 @@ foreach net [$block getNets] {
   }
 }
 set spef $out/parasitics.spef
+set renamed_from [dict create]
 if {$routed} {
+  # A SPEF node of a net that shares its name with a cell reads as a pin of
+  # that cell, and the net stays unannotated, so such nets are renamed in
+  # this session's copy as the finish stage renames them. Any SPEF line that
+  # does not match the netlist stops the report.
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      dict set renamed_from "[$net getName]_net" [$net getName]
+      $net rename "[$net getName]_net"
+    }
+  }
   if {![file exists $spef]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef.new
     file rename -force $spef.new $spef
   }
+  utl::teeStringBegin
   read_spef $spef
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^.*STA-165[0-9].*$} $messages]
+  if {$unmatched} {
+    error "clock report: $unmatched lines of $spef do not match the netlist"
+  }
   set parasitics "extracted from the routed wires (rcx_patterns.rules)"
 } else {
   estimate_parasitics -placement
@@ -430,7 +447,11 @@ if {"power" in $parts} {
   set annotated 0
   set missing {}
   dict for {iterm net} $annotate {
-    set name [string map {\\ {}} [$net getName]]
+    set name [$net getName]
+    if {[dict exists $::renamed_from $name]} {
+      set name [dict get $::renamed_from $name]
+    }
+    set name [string map {\\ {}} $name]
     if {![dict exists $activity $name]} {
       lappend missing $name
       continue

@@ -169,3 +169,58 @@ at the same stage), and the global route's wire length is 761,895 um. The
 latest register clock reads 431.4 ps at SS with global route parasitics,
 against 399.1 ps with placement parasitics, so the mean insertion on the
 routed database is the figure to watch.
+
+Detailed routing
+----------------
+
+``make route`` (12 threads) took 2 h 14 min (release 1.0: 2 h 29 min) and
+ended with no violation and no antenna fault, on 573,389 um of wire
+(release 1.0: 559,722 um). ``make clock-report`` on the routed database,
+with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, final database
+     - release 1.1, routed database
+   * - core_clk mean arrival at SS (ps)
+     - 411.3
+     - 333.7
+   * - earliest to latest at SS (ps)
+     - spread 105.0
+     - 275.0 to 389.7 (114.7)
+   * - core_clk mean arrival at TT (ps)
+     - 299.2
+     - 253.7
+   * - clock wire, routed (um)
+     - 61,915
+     - 55,698
+   * - clock power at TT, workload (default activity)
+     - 6.44 mW (21.2 mW)
+     - 3.90 mW (11.1 mW)
+   * - hold cells
+     - 11,903
+     - 5,283
+
+The clock power lies 39% below release 1.0's and well within the 5.0 mW
+aim. The mean insertion lies 18.9% below release 1.0's final figure, so the
+aim of a fifth (329.0 ps) is missed by 4.7 ps on this database; the hold
+cells stand within their aim of 5,951 before the closure ECO.
+
+The first reading of this database was wrong. The tree names each buffer's
+output net as the buffer, and a SPEF node of such a net (``clock_branch_1563:41``)
+reads as a pin of the cell, so every tree net stayed unannotated (1,001
+warnings in the first session). The clock report now renames those nets in
+its own copy, as the finish stage does, and stops on any SPEF line that
+does not match the netlist; on the SPEF of the first reading it stopped
+with 2,002 unmatched lines. The figures above come from the renamed copy.
+
+The closure ECO (``make eco``) has the same fault: its sessions read the
+filled-track SPEF with the tree's nets unannotated. Its shift session read
+hold at -76.1 ps at SS and -49.3 ps at FF and changed 105 cells, and its
+functional session found 2,314 pins over the 290 ps slew margin and stopped
+when ``eco_split_slow_nets`` looked up the output port ``pixel_tdata[30]``
+as a pin. None of these readings can be trusted until the ECO's parasitics
+match the netlist, so the ECO's count of changed cells (review finding C3)
+is still open.

@@ -65,19 +65,23 @@ everything after it:
 | figure | release 1.0 | release 1.1 | run |
 |---|---|---|---|
 | clock power at TT on the workload, clock tree stage | 6.67 mW | 4.10 mW | tree-1 (`make clock-report`) |
-| clock power at TT on the workload, hand-off database | 6.45 mW (sign-off) | not yet routed | close-2b, wte_eco |
+| clock power at TT on the workload, final database (1.1: routed, before the closure ECO) | 6.44 mW (own script), 6.45 mW (sign-off) | 3.90 mW (aim 5.0 mW) | tree-1 (`make clock-report`) |
 | core_clk mean arrival at SS, clock tree stage | 445.8 ps | 356.5 ps (aim 356.6) | tree-1 |
-| core_clk mean arrival at SS, final database | 411.3 ps (own script), 384.2 ps (sign-off) | not yet routed | views-1, tree-1 |
+| core_clk mean arrival at SS, final database (1.1: routed, before the closure ECO) | 411.3 ps (own script), 384.2 ps (sign-off) | 333.7 ps (aim 329.0 ps, missed by 4.7 ps) | tree-1 |
 | earliest to latest arrival at SS, clock tree stage | 383.0 to 492.5 ps | 294.6 to 399.1 ps | tree-1 |
 | clock buffers, core_clk | 2,486 BUFx12 | 79 trunk (BUFx12 to BUFx24), 1,285 leaves (BUFx2 to BUFx12) | tree-1 |
 | clock gates | 319 ICGx1 | 319 and 189 copies, ICGx1 to ICGx5 | tree-1 |
 | hold cells, clock tree stage | 11,352 | 4,947 | tree-1 |
-| hold cells, final database (aim for 1.1: at most 5,951) | 11,903 | not yet routed | tree-1 |
+| hold cells, final database (1.1: routed, before the closure ECO; aim at most 5,951) | 11,903 | 5,283 | tree-1 |
+| detailed route, 12 threads | 2 h 29 min, 559,722 um, no violation | 2 h 14 min, 573,389 um, no violation | close-2b, tree-1 |
 | setup and hold after the clock tree stage's repairs | -25.5 / -2.2 ps | 0 / 0 ps | tree-1 |
-| total power at TT, leakage at TT and at SS 100 C, cells, wire length, rebuild time | 44.81 mW, 1.120 and 1.604 mW (after the leakage ECO), 117,283 cells | not yet routed | close-2b |
+| total power at TT, leakage at TT and at SS 100 C, sign-off figures, rebuild time | 44.81 mW, 1.120 and 1.604 mW (after the leakage ECO) | not yet: closure ECO, finish, leakage ECO and sign-off not run | close-2b |
 
-On main, `make signoff` now builds release 1.1's databases, which have not
-yet been routed or signed off, so it is expected to fail until they are. The
+On main, `make signoff` now builds release 1.1's databases, which are
+routed but have not been through the closure ECO or sign-off, so it is
+expected to fail until they are. The closure ECO (`make eco`) stops on the
+routed database: its parasitics leave the tree's nets unannotated, because
+each net is named as the buffer that drives it (runs/tree-1.rst). The
 figures and targets below are release 1.0's.
 
 ## Targets and results
@@ -199,6 +203,21 @@ committed view), levels (no hardened sub-block), faults (none listed), and
 frozen on the closed database; runs/close-2.rst).
 
 ## Open items
+
+Release 1.1 is not complete. Open on main:
+
+- The closure ECO stops on the routed database (runs/tree-1.rst): each tree
+  net is named as its driving buffer, so the ECO's SPEF leaves the tree
+  unannotated, its readings (shift hold -76.1 ps at SS, 2,314 pins over the
+  slew margin) cannot be trusted, and `eco_split_slow_nets` fails on an
+  output port. Whether the ECO changes no cell (C3) is not known yet.
+- The mean insertion on the routed database (333.7 ps at SS) misses the aim
+  of a fifth below release 1.0's final figure (329.0 ps) by 4.7 ps; the
+  trunk's wires, not its cells, set its delay.
+- Finish, the leakage ECO with its bar set below release 1.1's closed
+  leakage (C5), both sign-off runs, views, timing reports, the integration
+  notes' clock figures, and `make signoff` from a clean checkout with its
+  time, have not been run for release 1.1.
 
 These stay open or unchecked in release 1.0:
 
