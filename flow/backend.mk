@@ -122,7 +122,7 @@ export ECO_CLOCK_SLEW_PS := 55
 # worst net
 export ECO_MAX_SLEW_PS := 290
 $(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
-	$(call stamp,flow/eco_parasitics.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_MAX_SLEW_PS) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
+	$(call stamp,flow/eco_parasitics.tcl flow/names.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_MAX_SLEW_PS) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
 $(BUILD)/5_3_eco_unrouted.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(ROUTE_MALLOC)
 	$(call run,$(OPENROAD) flow/eco_parasitics.tcl,5_3_eco_parasitics)
@@ -166,7 +166,7 @@ $(BUILD)/5_4_vt.odb: $(STAMPS)/eco_vt.sha256 | $(BUILD)/vt_parasitics/aggressors
 
 # fill, netlist and layout
 $(STAMPS)/finish.sha256: $(STAMPS)/eco_vt.sha256 FORCE
-	$(call stamp,flow/finish.tcl $(KLAYOUT_LEFS) $(CELL_GDS),$(FILL_CELLS),$<)
+	$(call stamp,flow/finish.tcl flow/names.tcl $(KLAYOUT_LEFS) $(CELL_GDS),$(FILL_CELLS),$<)
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha256 | $(BUILD)/5_4_vt.odb
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl,6_finish)

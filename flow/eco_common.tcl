@@ -301,7 +301,14 @@ proc eco_split_slow_nets {prefix} {
   puts "eco: [llength $violators] pins over their slew limit"
   set nets {}
   foreach name $violators {
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    } elseif {[$block findBTerm $name] ne "NULL"} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      error "eco: $name is over its slew limit but is neither a pin nor a port"
+    }
     dict set nets [$net getName] $net
   }
   set count 0

@@ -8,8 +8,10 @@
 source flow/common.tcl
 source flow/eco_common.tcl
 source flow/clock_leaves.tcl
+source flow/names.tcl
 set build $::env(BUILD)
 read_db $build/5_2_route.odb
+rename_shared_nets
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set ::clock_tree_built 1

@@ -1,3 +1,4 @@
+source flow/names.tcl
 set build $::env(BUILD)
 read_db $build/5_4_vt.odb
 set block [ord::get_db_block]
@@ -11,21 +12,7 @@ check_placement -verbose
 global_connect
 
 # names
-# The clock tree stage names each reg_clk delay stage and its output net
-# alike (reg_clk_delay_N). Verilog keeps cells and nets in one name space,
-# so Yosys stops on the netlist ("Cannot add cell"). Every net that shares
-# its name with a cell gets the suffix _net; no constraint names these nets.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] eq "NULL"} continue
-  set name "[$net getName]_net"
-  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
-    error "finish: no free name for net [$net getName]"
-  }
-  $net rename $name
-  incr renamed
-}
-puts "finish: $renamed nets renamed that shared a cell's name"
+rename_shared_nets
 
 # database, DEF and netlist
 set physical {}

@@ -221,6 +221,19 @@ filled-track SPEF with the tree's nets unannotated. Its shift session read
 hold at -76.1 ps at SS and -49.3 ps at FF and changed 105 cells, and its
 functional session found 2,314 pins over the 290 ps slew margin and stopped
 when ``eco_split_slow_nets`` looked up the output port ``pixel_tdata[30]``
-as a pin. None of these readings can be trusted until the ECO's parasitics
-match the netlist, so the ECO's count of changed cells (review finding C3)
-is still open.
+as a pin. None of these readings can be trusted.
+
+The ECO's sessions now rename those nets as well (``flow/names.tcl``, which
+the finish stage shares), and ``eco_split_slow_nets`` takes a port. Run again
+on the same routed database with the reserved tracks filled, the shift
+session read hold at -2.5 ps at FF (setup met) and changed 55 cells; the
+functional session read setup at -7.4 ps at SS on one endpoint and hold met
+at SS and FF, and found 2,314 pins over the 290 ps slew margin, against a
+handful on release 1.0's routed databases. Which nets they are was not
+counted by kind; the first ones that it split were ``BUFx24`` nets of 97
+to 120 loads, as ``repair_design`` left them after the tree (204 of its 235
+buffers there drive test enable pins). The session then stopped on
+``clock_leaf_54_net``, a dont_touch clock net that the split may not touch
+(ODB-0373), so a clock leaf also stands over the margin. The ECO thus still
+changes cells, and the second route of the whole die (review finding C3) is
+not yet avoided.

@@ -80,8 +80,7 @@ everything after it:
 On main, `make signoff` now builds release 1.1's databases, which are
 routed but have not been through the closure ECO or sign-off, so it is
 expected to fail until they are. The closure ECO (`make eco`) stops on the
-routed database: its parasitics leave the tree's nets unannotated, because
-each net is named as the buffer that drives it (runs/tree-1.rst). The
+routed database (runs/tree-1.rst and Open items). The
 figures and targets below are release 1.0's.
 
 ## Targets and results
@@ -206,11 +205,13 @@ frozen on the closed database; runs/close-2.rst).
 
 Release 1.1 is not complete. Open on main:
 
-- The closure ECO stops on the routed database (runs/tree-1.rst): each tree
-  net is named as its driving buffer, so the ECO's SPEF leaves the tree
-  unannotated, its readings (shift hold -76.1 ps at SS, 2,314 pins over the
-  slew margin) cannot be trusted, and `eco_split_slow_nets` fails on an
-  output port. Whether the ECO changes no cell (C3) is not known yet.
+- The closure ECO stops on the routed database (runs/tree-1.rst). With the
+  tree's nets renamed for its parasitics, it reads setup -7.4 ps at SS on
+  one endpoint, hold met, shift hold -2.5 ps at FF (55 cells changed), and
+  2,314 pins over the 290 ps slew margin, among them nets of 97 to 120 loads
+  that `repair_design` drove with one `BUFx24` after the tree, and a clock
+  leaf (`clock_leaf_54`), on which its net split stopped (ODB-0373). The ECO
+  still changes cells, so the second whole-die route (C3) is not avoided.
 - The mean insertion on the routed database (333.7 ps at SS) misses the aim
   of a fifth below release 1.0's final figure (329.0 ps) by 4.7 ps; the
   trunk's wires, not its cells, set its delay.
