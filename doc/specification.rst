@@ -507,7 +507,22 @@ database the wires on the reserved tracks added 0.504 pF of coupling to
 total 35,646 um (34,791 on M6), so the tracks add 0.014 fF per um. The setup
 repair at global route raises the capacitance of M6 and M7 by twice that,
 0.028 fF per um, as the late copy counts the coupling. Hold is repaired
-without it, since the early copy drops the coupling.
+without it, since the early copy drops the coupling. Slew is repaired there
+with the same capacitance and a margin of 10% below the Liberty limit
+(288 ps), which matches the ECO's slew margin of 290 ps: on tree-1's routed
+database, whose global route repaired slew with the plain capacitance and
+no margin, the ECO found 2,314 pins over its margin.
+
+The ECO changes a cell only where the routed database misses, since any
+change routes the whole die again: hold under 0 ps in either mode and
+corner, slew over its margin, a clock pin over its slew bound, or setup at
+SS more than 10 ps under 0. A shallower setup miss is left to the swap ECO,
+which closed close-1b's -17.0 ps with two faster flavours. A hold miss in
+the shift mode is first mended by slower flavours on its paths, to the swap
+ECO's target of 2 ps, since the swap ECO judges the shift mode but mends
+none of its hold; cells are repaired only where that leaves a miss. Where
+no cell changed, the route after the ECO is skipped and the routed
+database goes on to the swap ECO with its wires as they are.
 
 Power grid
 ----------
@@ -573,17 +588,17 @@ register and SRAM clock pin sits behind the same seven cells:
    * - root
      - one buffer beside the port
      - at the port
-     - ``BUFx16f``
+     - ``BUFx16f``, SLVT
    * - trunk
      - an H-tree: a tap at the core's centre drives the taps of its east and
        west halves, and each of those the taps of its four quarters
      - at the centre of each region
-     - ``BUFx12`` to ``BUFx24`` (35 ps)
+     - ``BUFx12`` to ``BUFx24``, SLVT (35 ps)
    * - branches
      - each quarter's tap drives one branch buffer for each cluster of at
        most 10 gates within 60 um
      - at the cluster's centre
-     - ``BUFx12`` to ``BUFx24`` (35 ps)
+     - ``BUFx12`` to ``BUFx24``, SLVT (35 ps)
    * - gates
      - the RTL's clock gates, a gate with more than 8 leaves or leaves
        spread over more than 50 um being cloned; a ``BUFx4``-based stage
@@ -593,14 +608,15 @@ register and SRAM clock pin sits behind the same seven cells:
    * - leaves
      - one buffer for each cluster of at most 32 clock pins within 40 um
      - at the cluster's centre
-     - ``BUFx2`` to ``BUFx12`` (40 ps)
+     - ``BUFx2`` to ``BUFx24`` (35 ps)
 
 Spans are width plus height. A cluster is halved across its longer side
 until it meets its count and span, and a cell whose place falls on an SRAM
 is moved to the macro's edge. Each cell takes the smallest size of its list
 whose loads meet the slew target, judged again after every larger size
 below it. A cloned gate keeps the gate's enable and test enable, so the RTL
-does not change.
+does not change. Gates and leaves are LVT, the primary flavour; the root,
+trunk and branches are SLVT.
 
 Each choice answers a cause found in release 1.0's tree, which the stock
 tree builder made (``make clock-report`` on its clock tree database):
@@ -624,6 +640,19 @@ tree builder made (``make clock-report`` on its clock tree database):
   children are equal and the gates' clocks arrive in step whatever the
   region's load. The branch level keeps crowded regions (the register file's
   many small gates) at the same depth as sparse ones.
+- With every cell in LVT, release 1.1's first tree (run record tree-1)
+  missed the mean insertion aim on its routed database by 4.7 ps, and
+  tighter slew targets gained 1.1 ps: the trunk's wires and its five cells
+  set the delay. The root, trunk and branches are 79 cells, five of the
+  seven on every clock path, so their SLVT flavour takes some 36 ps off the
+  mean at the clock tree stage (tree alone on the same placement: 320.1
+  against 356.5 ps at SS) for the leakage of 79 cells, about 0.14 uW each at
+  TT against 0.01 uW in LVT.
+- With leaves sized to 40 ps and ``BUFx12`` at most, five of tree-1's 1,285
+  leaves read 56.2 to 63.7 ps at SS on its routed database with the reserved
+  tracks filled, over the closure ECO's bound of 55 ps, and the ECO's
+  mending of them changed cells. The leaves are sized to 35 ps, up to
+  ``BUFx24``.
 - Hold repair after the tree added 11,064 cells, 9,560 of them on scan
   inputs, where a chain stitched by location hopped between flops of
   different gates. The chains now follow the gates (Scan and threshold
@@ -642,6 +671,21 @@ mean insertion of ``core_clk`` at SS at least a fifth below release 1.0's
 1.0's (11,903 on its final database, so 5,951), and the clock group's power
 at TT on the workload at most 5.0 mW on the hand-off database, as sign-off
 reads it (release 1.0: 6.45 mW).
+
+The scan enable is distributed by a tree of the same kind
+(``flow/scan_enable.tcl``), built once the gates' copies stand: one buffer
+for each cluster of at most 24 test enable pins within 40 um, then one for
+each cluster of at most 24 of those, the span tripling at each level, up to
+the port's buffer. Each buffer takes the smallest RVT size from ``BUFx2`` to
+``BUFx12`` that meets 120 ps at SS, since the scan enable is static in both
+sign-off modes. It replaces the chain that the placement stage's slew
+repair leaves: on release 1.1's placement, 220 buffers in 18 levels, 204 of
+them ``BUFx24`` driving 73 to 123 test enable pins each, which read up to
+432 ps of slew on tree-1's routed database with the reserved tracks filled,
+against the Liberty limit of 320 ps. Each constant input also gets its own
+tie cell beside it at this stage: synthesis leaves one tie cell for each
+constant, and the low one drove 27 pins and two output ports (461.7 ps on
+the same parasitics).
 
 In the shift mode both clocks come from the tester's one source, and the
 register port's held values (``reg_clk``) feed ``core_clk`` registers. The

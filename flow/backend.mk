@@ -14,12 +14,15 @@ export HOLD_MARGIN := 15
 # plus height, um), and a gate whose leaves spread wider than the gate span
 # is cloned. Every cell is sized from the smallest of its list up to a slew
 # target at SS.
-export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+# The root and the trunk take the fastest flavor: they are 79 cells, five of
+# the seven on every register's clock path, so SLVT cuts the insertion for
+# the whole die at the leakage of few cells.
+export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 export CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 export CLOCK_TRUNK_SPLITS := 2 4
 export CLOCK_TAP_FANOUT := 10
 export CLOCK_TAP_SPAN := 60
-export CLOCK_TRUNK_SIZES := BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_SIZES := BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_SLEW_PS := 35
 export CLOCK_GATE_FANOUT := 8
 export CLOCK_GATE_SPAN := 50
@@ -27,10 +30,23 @@ export CLOCK_GATE_SIZES := $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_L)
 export CLOCK_GATE_SLEW_PS := 45
 export CLOCK_STAGE_BUFFER := BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER := BUFx4_ASAP7_75t_L
-export CLOCK_LEAF_SIZES := $(foreach size,2 3 4 5 6f 8 10 12,BUFx$(size)_ASAP7_75t_L)
+export CLOCK_LEAF_SIZES := $(foreach size,2 3 4 5 6f 8 10 12 16f 24,BUFx$(size)_ASAP7_75t_L)
 export CTS_CLUSTER_SIZE := 32
 export CTS_CLUSTER_DIAMETER := 40
-export CTS_LEAF_SLEW_PS := 40
+# Leaves are sized to 35 ps with placement parasitics: on tree-1's routed
+# database, with leaves sized to 40 ps and BUFx12 at most, five leaves read
+# 56.2 to 63.7 ps at SS with the reserved tracks filled, over the ECO's bound
+# of 55 ps (ECO_CLOCK_SLEW_PS), two of them BUFx12.
+export CTS_LEAF_SLEW_PS := 35
+# Scan enable tree (flow/scan_enable.tcl): one buffer for each cluster of
+# test enable pins, then one for each cluster of those, the span tripling at
+# each level, sized to a slew target at SS in the low-leakage flavor, since
+# the scan enable is static in both sign-off modes.
+export SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT := 24
+export SCAN_ENABLE_SPAN := 40
+export SCAN_ENABLE_SIZES := $(foreach size,2 3 4 5 6f 8 10 12,BUFx$(size)_ASAP7_75t_R)
+export SCAN_ENABLE_SLEW_PS := 120
 # stages that delay reg_clk to core_clk's insertion
 export CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 # The router's stock limit of passes, which a bounded run lowers on make's
@@ -48,6 +64,9 @@ ROUTER = LD_PRELOAD=$(ROUTE_MALLOC) openroad -no_init -threads $(ROUTE_CORES) -e
 # to M6 and M7 wires, counted twice as for setup (fF/um; specification,
 # Timing closure margins)
 export FILLED_TRACK_CAPACITANCE := M6 0.028 M7 0.028
+# slew margin of global routing's repair (percent below the Liberty limit of
+# 320 ps): 10% gives 288 ps, the closure ECO's margin (ECO_MAX_SLEW_PS)
+export GLOBAL_ROUTE_SLEW_MARGIN := 10
 # Global routing takes half the M2 tracks and 40% of M3 off its estimate, so
 # that fewer wires stay on the layers where the cells' pins are reached.
 export ROUTING_ADJUSTMENT := M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -76,7 +95,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wte_$(corner).lib) $(VIEWS)/wte
 
 # clock tree
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
-	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/cts_shift.tcl flow/shift_hold.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFER) $(CLOCK_TRUNK_SPLITS) $(CLOCK_TAP_FANOUT) $(CLOCK_TAP_SPAN) $(CLOCK_TRUNK_SIZES) $(CLOCK_TRUNK_SLEW_PS) $(CLOCK_GATE_FANOUT) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_SIZES) $(CLOCK_GATE_SLEW_PS) $(CLOCK_STAGE_BUFFER) $(CLOCK_LEAF_BUFFER) $(CLOCK_LEAF_SIZES) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_LEAF_SLEW_PS) $(CLOCK_DELAY_BUFFER) $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(NUM_CORES),$<)
+	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/scan_enable.tcl flow/cts_shift.tcl flow/shift_hold.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFER) $(CLOCK_TRUNK_SPLITS) $(CLOCK_TAP_FANOUT) $(CLOCK_TAP_SPAN) $(CLOCK_TRUNK_SIZES) $(CLOCK_TRUNK_SLEW_PS) $(CLOCK_GATE_FANOUT) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_SIZES) $(CLOCK_GATE_SLEW_PS) $(CLOCK_STAGE_BUFFER) $(CLOCK_LEAF_BUFFER) $(CLOCK_LEAF_SIZES) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_LEAF_SLEW_PS) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_FANOUT) $(SCAN_ENABLE_SPAN) $(SCAN_ENABLE_SIZES) $(SCAN_ENABLE_SLEW_PS) $(CLOCK_DELAY_BUFFER) $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(NUM_CORES),$<)
 
 # The tree and the functional repairs, then hold in the shift mode.
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256 | $(BUILD)/3_3_place.odb
@@ -87,7 +106,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256 | $(BUILD)/3_3_place.odb
 # Global routing with its repairs is a stage of its own, so that a change to
 # the detailed router's settings starts from its database.
 $(STAMPS)/global_route.sha256: $(STAMPS)/cts.sha256 FORCE
-	$(call stamp,flow/global_route_shift.tcl flow/global_route.tcl flow/shift_hold.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(FILLED_TRACK_CAPACITANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(NUM_CORES),$<)
+	$(call stamp,flow/global_route_shift.tcl flow/global_route.tcl flow/shift_hold.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(FILLED_TRACK_CAPACITANCE) $(GLOBAL_ROUTE_SLEW_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(NUM_CORES),$<)
 
 # Hold in the shift mode, then the functional repairs, each session routing
 # globally.
@@ -113,6 +132,8 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256 | $(BUILD)/5_1_grt.odb $(ROUTE_MA
 # functional session runs at the router's thread count, to which its result
 # is pinned.
 export ECO_SETUP_MARGIN := 10
+# deepest setup miss at SS that the ECO leaves to the swap ECO (ps)
+export ECO_SWAP_SETUP_PS := 10
 export ECO_HOLD_MARGIN := 5
 # worst clock pin slew at SS that a leaf may keep; sign-off's limit is 60 ps
 # at TT, and SS reads 4 to 9% more on the same pins
@@ -121,8 +142,10 @@ export ECO_CLOCK_SLEW_PS := 55
 # pin's Liberty limit is 320 ps, and FF read 6% more than SS on close-1's
 # worst net
 export ECO_MAX_SLEW_PS := 290
+# buffer that takes the far half of a register's slow net
+export ECO_SPLIT_BUFFER := BUFx4_ASAP7_75t_L
 $(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
-	$(call stamp,flow/eco_parasitics.tcl flow/names.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_MAX_SLEW_PS) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
+	$(call stamp,flow/eco_parasitics.tcl flow/names.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/leakage_common.tcl flow/flavor_mend.tcl flow/eco_shift.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SWAP_SETUP_PS) $(ECO_CLOCK_SLEW_PS) $(ECO_MAX_SLEW_PS) $(ECO_SPLIT_BUFFER) $(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
 $(BUILD)/5_3_eco_unrouted.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(ROUTE_MALLOC)
 	$(call run,$(OPENROAD) flow/eco_parasitics.tcl,5_3_eco_parasitics)
@@ -130,9 +153,10 @@ $(BUILD)/5_3_eco_unrouted.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(R
 	$(call run,$(ROUTER) flow/eco_func.tcl,5_3_eco_func)
 
 # The route after the ECO is a route of the whole die (eco_route.tcl), with
-# the main route's limit of passes.
+# the main route's limit of passes, and runs only where the repairs changed
+# a cell.
 $(STAMPS)/eco_route.sha256: $(STAMPS)/eco.sha256 FORCE
-	$(call stamp,flow/eco_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
+	$(call stamp,flow/eco_route.tcl flow/eco_common.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco_route.sha256 | $(BUILD)/5_3_eco_unrouted.odb $(ROUTE_MALLOC)
 	$(call run,$(ROUTER) flow/eco_route.tcl,5_3_eco_route)
@@ -155,7 +179,7 @@ $(BUILD)/vt_parasitics/aggressors_late.spef: $(STAMPS)/vt_parasitics.sha256 | $(
 	$(call run,ECO_VT_IN=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/vt_parasitics.tcl,5_4_vt_parasitics)
 
 $(STAMPS)/eco_vt.sha256: $(STAMPS)/vt_parasitics.sha256 FORCE
-	$(call stamp,flow/eco_vt.tcl flow/leakage_common.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(ECO_VT_PORT_SKEW_PS) $(NUM_CORES),$<)
+	$(call stamp,flow/eco_vt.tcl flow/flavor_mend.tcl flow/leakage_common.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(ECO_VT_PORT_SKEW_PS) $(NUM_CORES),$<)
 
 $(BUILD)/5_4_vt.odb: $(STAMPS)/eco_vt.sha256 | $(BUILD)/vt_parasitics/aggressors_late.spef
 	$(call run,ECO_VT_MODE=func ECO_VT_IN=$(BUILD)/5_3_eco.odb ECO_VT_OUT=$(BUILD)/5_4_vt_func.odb \

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/clock_tree.tcl
+source flow/scan_enable.tcl
 set build $::env(BUILD)
 read_db $build/3_3_place.odb
 load_timing {slow fast} constraints/wte_func.sdc
@@ -40,6 +41,19 @@ size_clock_cells $branches $::env(CLOCK_TRUNK_SIZES) $::env(CLOCK_TRUNK_SLEW_PS)
 size_clock_cells $gates $::env(CLOCK_GATE_SIZES) $::env(CLOCK_GATE_SLEW_PS)
 size_clock_cells $stages $::env(CLOCK_LEAF_SIZES) $::env(CLOCK_GATE_SLEW_PS)
 size_clock_cells $leaves $::env(CLOCK_LEAF_SIZES) $::env(CTS_LEAF_SLEW_PS)
+
+# scan enable distribution (flow/scan_enable.tcl), once the gates' copies
+# stand
+build_scan_enable_tree scan_en
+
+# Synthesis leaves one tie cell for each constant; the low one drove 27
+# pins and an output port, at 461.7 ps of slew on tree-1's routed database
+# with the reserved tracks filled. Each constant pin gets a tie cell beside
+# it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -343,14 +343,28 @@ proc eco_split_slow_nets {prefix} {
     set second [lmap pair [lrange $order $half end] { lindex $pair 1 }]
     incr count
     set copy_name "${prefix}_split_$count"
-    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
     set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+    # A register is not copied (its clock net is the tree's, and a copy
+    # would be a register that the RTL does not have): a buffer on its
+    # output drives the far half instead. tree-1's first ECO run stopped on
+    # such a copy (ODB-0373 on a clock leaf's net).
+    set clocked 0
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
+      if {[$iterm isClocked]} { set clocked 1 }
     }
-    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    if {$clocked} {
+      set copy [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)] $copy_name]
+      [$copy findITerm A] connect $net
+      [$copy findITerm Y] connect $copy_net
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    }
     foreach iterm $second {
       $iterm disconnect
       $iterm connect $copy_net
@@ -358,8 +372,10 @@ proc eco_split_slow_nets {prefix} {
     lassign [sink_centre $second] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    lassign [sink_centre $first] x y
-    $inst setLocation $x $y
+    if {!$clocked} {
+      lassign [sink_centre $first] x y
+      $inst setLocation $x $y
+    }
     puts [format "eco: net %s (%s, %d loads over %.1f um) split, %d loads to %s" $name \
       [[$inst getMaster] getName] [llength $loads] \
       [expr {double($width + $height) / [$block getDbUnitsPerMicron]}] [llength $second] $copy_name]

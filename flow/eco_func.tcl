@@ -28,16 +28,38 @@ eco_start_routing
 set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
 eco_split_slow_nets eco
 
+# Cells are changed only where the routed database misses, since any change
+# routes the whole die again (eco_route.tcl). A setup miss at SS of no more
+# than ECO_SWAP_SETUP_PS is left to the swap ECO (eco_vt.tcl), which closed
+# close-1b's -17.0 ps with two faster flavors; a hold miss in either corner
+# is repaired here, since flavors mended little of close-1b's hold. Where a
+# repair runs, it repairs to the margins, which cover the estimates of the
+# nets that it makes.
+set_case_analysis 0 [get_ports scan_en]
+set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+unset_case_analysis [get_ports scan_en]
+set worst_hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
+  [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+set repair_setup [expr {$worst_setup < -$::env(ECO_SWAP_SETUP_PS)}]
+set repair_hold [expr {$worst_hold < 0}]
+puts [format "eco func: setup %.1f ps at SS (%s), hold %.1f ps (%s)" $worst_setup \
+  [expr {$repair_setup ? "repaired" : ($worst_setup < 0 ? "left to the swap ECO" : "met")}] $worst_hold \
+  [expr {$repair_hold ? "repaired" : "met"}]]
+
 # Setup is repaired with scan_en held low, hold with it free, as at global
 # route. Buffers are neither removed nor their pins swapped, since that would
 # change nets without changing a cell.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-eco_useful_skew $::env(ECO_SETUP_MARGIN)
-unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
-set_dont_use [get_lib_cells */HB*]
+if {$repair_setup} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+  eco_useful_skew $::env(ECO_SETUP_MARGIN)
+  unset_case_analysis [get_ports scan_en]
+}
+if {$repair_hold} {
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+  set_dont_use [get_lib_cells */HB*]
+}
 eco_report "func repaired" {slow fast} 0
 puts "eco func repaired: [llength [eco_slew_violators]] pins over $::env(ECO_MAX_SLEW_PS) ps"
 

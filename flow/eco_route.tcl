@@ -15,11 +15,22 @@
 # die checks every net against ordinary wires and routes clock trunks with
 # their rule and their own guides, as the main route did (close-1's main
 # route: 2 h 29 min on 12 threads, peak 32.3 GB).
+#
+# Where the repairs changed no cell, every net keeps its wires and the
+# database is written as it is, without a route (review of the release 1.1
+# plan, C3).
 source flow/common.tcl
+source flow/eco_common.tcl
 set build $::env(BUILD)
 read_db $build/5_3_eco_unrouted.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+if {[eco_unrouted] == 0} {
+  puts "eco: every net keeps its wires, no route needed"
+  write_db $build/5_3_eco.odb
+  exit
+}
 
 set destroyed 0
 set unguided {}

@@ -5,7 +5,8 @@
 # functional mode they are crossings, false for hold. Their hold is repaired
 # in this session, and the clock leaves whose pins are slow are mended. The
 # second session (eco_func.tcl) repairs the functional mode and routes.
-source flow/common.tcl
+source flow/leakage_common.tcl
+source flow/flavor_mend.tcl
 source flow/eco_common.tcl
 source flow/clock_leaves.tcl
 source flow/names.tcl
@@ -18,6 +19,25 @@ set ::clock_tree_built 1
 load_timing {slow fast} constraints/wte_shift.sdc
 eco_read_parasitics $build/eco_parasitics
 eco_report "shift routed" {slow fast}
+
+# A shift hold miss at FF is first mended by slower flavors on the failing
+# paths (flow/flavor_mend.tcl), to the swap ECO's target, which moves no
+# wire; the swap ECO judges the shift mode but mends none of its hold. The
+# swaps come before the snapshot, so they route nothing again.
+proc shift_hold {} {
+  return [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
+    [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+}
+if {[shift_hold] < 0} {
+  set ::setup_margin $::env(ECO_VT_SETUP_TARGET)
+  set ::hold_margin $::env(ECO_VT_HOLD_TARGET)
+  flavor_mend_start
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![mend min]} break
+  }
+  puts "eco shift: [dict size $::swaps] cells to slower flavors"
+  eco_report "shift swapped" {slow fast}
+}
 set before [eco_snapshot]
 eco_start_routing
 
@@ -25,9 +45,18 @@ eco_start_routing
 # Setup in this mode has ten times the functional period, so the repair's
 # own setup guard does not protect the functional paths; the second session
 # repairs those.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
-set_dont_use [get_lib_cells */HB*]
+# Cells are changed only where hold still misses, since any change routes
+# the whole die again (eco_route.tcl). A repair that runs repairs to the
+# margin.
+set worst_hold [shift_hold]
+if {$worst_hold < 0} {
+  puts [format "eco shift: hold %.1f ps, repaired" $worst_hold]
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+  set_dont_use [get_lib_cells */HB*]
+} else {
+  puts [format "eco shift: hold %.1f ps, met" $worst_hold]
+}
 eco_report "shift repaired" {slow fast}
 
 # clock leaves

@@ -20,11 +20,13 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -scenes slow
 global_route -start_incremental
-repair_design
 
-# Setup is repaired with the coupling of the top level's wires on the
-# reserved M7 tracks added to M6 and M7, which the extraction of the block
-# alone does not see (specification, Timing closure margins).
+# Slew and setup are repaired with the coupling of the top level's wires on
+# the reserved M7 tracks added to M6 and M7, which the extraction of the
+# block alone does not see (specification, Timing closure margins). The
+# closure ECO judges slew on those parasitics against a margin below the
+# Liberty limit (ECO_MAX_SLEW_PS), so slew is repaired here to the same
+# margin (GLOBAL_ROUTE_SLEW_MARGIN, percent).
 set rc_rules [read [set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]]]
 close $rc_file
 set plain_rc {}
@@ -33,6 +35,8 @@ foreach {layer added} $::env(FILLED_TRACK_CAPACITANCE) {
   lappend plain_rc $layer $resistance $capacitance
   set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance + $added}]
 }
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(GLOBAL_ROUTE_SLEW_MARGIN)
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100

@@ -254,3 +254,4 @@ Records
 * :doc:`close-2` (the whole die routed again after the ECO, the swap ECO, port skew, SIGNOFF PASS)
 * :doc:`views-1` (hand-off views and timing reports of the leakage ECO's database)
 * :doc:`tree-1` (release 1.1: release 1.0's clock tree measured, the own tree, scan chains by gate)
+* :doc:`tree-2` (release 1.1: SLVT trunk, scan enable tree, slew repair before routing, an ECO that changes cells only for misses)

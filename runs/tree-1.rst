@@ -147,11 +147,15 @@ and its repairs on eight threads, 2 min for shift hold):
 The mean arrival at the clock tree stage lies 20.03% below release 1.0's,
 within 0.1 ps of the aim of a fifth. The trunk's cells take about 40 ps each
 at SS, so a cell less on the path would bring more than any sizing.
-``repair_design`` after the tree put 235 buffers (``load_slew``, ``wire``),
-204 of them ``BUFx24``, against 74 such buffers and 665 ``fanout`` buffers
-in release 1.0. 204 of the 235 drive test enable pins of flops and gates
-(``scan_en``, static in the functional mode), 21 gate enables and 10 other
-nets.
+The clock report counts 235 buffers named by ``repair_design``'s slew and
+wire repairs (``load_slew``, ``wire``) on this database, 204 of them
+``BUFx24``, against 74 such buffers and 665 ``fanout`` buffers in release
+1.0. 204 of the 235 drive test enable pins of flops and gates (``scan_en``,
+static in the functional mode), 21 gate enables and 10 other nets.
+(Corrected after the run: the 204 ``BUFx24`` were not put in after the
+tree. The placement database already holds them, as a chain of 18 levels
+that the placement stage's ``repair_design`` strung from the port's buffer,
+220 buffers in all, each driving 73 to 123 test enable pins.)
 
 Global routing
 --------------
@@ -231,9 +235,23 @@ functional session read setup at -7.4 ps at SS on one endpoint and hold met
 at SS and FF, and found 2,314 pins over the 290 ps slew margin, against a
 handful on release 1.0's routed databases. Which nets they are was not
 counted by kind; the first ones that it split were ``BUFx24`` nets of 97
-to 120 loads, as ``repair_design`` left them after the tree (204 of its 235
-buffers there drive test enable pins). The session then stopped on
-``clock_leaf_54_net``, a dont_touch clock net that the split may not touch
-(ODB-0373), so a clock leaf also stands over the margin. The ECO thus still
-changes cells, and the second route of the whole die (review finding C3) is
-not yet avoided.
+to 120 loads, the placement stage's chain on the scan enable. The session
+then stopped with ODB-0373 on ``clock_leaf_54_net``, a dont_touch clock
+net. The ECO thus still changes cells, and the second route of the whole
+die (review finding C3) is not yet avoided.
+
+Counted afterwards on the same parasitics (a probe session that read the
+routed database and the ECO's filled-track SPEF): 1,048 pins on 44 nets
+over the Liberty limit of 320 ps, and 2,314 pins on 94 nets over the 290 ps
+margin. Of the 44 nets, 30 are the scan enable chain's ``BUFx24`` nets
+(320.4 to 432.2 ps), 10 are enables of a clock gate and its copies driven
+by an ``AO21x1`` or ``NAND2x1`` (322.8 to 421.9 ps; three of them span 58
+to 102 um), 3 are register outputs (``SDFHx1``, 329.3 to 387.3 ps) and one
+is the low tie cell's net with 27 pins (24 SRAM write data inputs, 3
+register inputs) and the ``pixel_tdata[30]`` and ``[31]`` ports
+(461.7 ps). The
+clock leaf was no slow clock: the split copied the slow net's driver, a
+register, with its clock pin, onto the leaf's net. The same probe read the
+global route database with the raised M6/M7 capacitance: 1,100 pins over
+290 ps there already, which global routing's slew repair, run with the
+plain capacitance and no margin, left in place.

@@ -1,0 +1,111 @@
+Clock tree of release 1.1, second build (tree-2)
+================================================
+
+Tree-1 (run record tree-1) missed the mean insertion aim on its routed
+database by 4.7 ps, and its closure ECO found 2,314 pins over the slew
+margin, five clock leaves over their bound and a shift hold miss, so it
+changed cells and would have routed the whole die again. Tree-2 answers
+each cause before detailed routing, from the same placement (the placement
+stage is unchanged, so ``3_3_place.odb`` is tree-1's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause on tree-1
+     - change in tree-2
+   * - The trunk's wires and five cells set the insertion (tighter slews
+       gained 1.1 ps).
+     - Root, trunk and branches in SLVT (79 cells); gates and leaves stay
+       LVT.
+   * - The scan enable ran through a chain of 220 buffers in 18 levels
+       from the placement stage (204 ``BUFx24`` with 73 to 123 test enable
+       pins each, up to 432.2 ps with the tracks filled).
+     - The clock tree stage removes the chain and builds a tree of clusters
+       (``flow/scan_enable.tcl``; specification, Clock tree).
+   * - One tie cell for each constant: the low one drove 27 pins and two
+       ports (461.7 ps).
+     - ``repair_tie_fanout`` at the clock tree stage gives each pin its own
+       tie cell.
+   * - Enables of cloned gates and register outputs at 322.8 to 421.9 ps;
+       global routing's slew repair ran with the plain capacitance and no
+       margin.
+     - Global routing repairs slew with the raised M6/M7 capacitance and a
+       10% margin (288 ps), the ECO's margin.
+   * - Five leaves at 56.2 to 63.7 ps at SS, over the ECO's bound of 55 ps.
+     - Leaves sized to 35 ps (was 40) with sizes up to ``BUFx24`` (was
+       ``BUFx12``).
+   * - The ECO changed cells for every miss and had no way to leave one to
+       the swap ECO; its split copied a register onto its clock leaf
+       (ODB-0373).
+     - The ECO changes cells only where the routed database misses, leaves
+       setup misses of up to 10 ps to the swap ECO, skips the route when it
+       changed nothing, and splits a register's slow net with a buffer.
+
+The new ECO sessions were first run on tree-1's routed database (probe
+sessions, four threads, not a stage of the flow). The shift session read
+hold at -2.5 ps at FF; three cells to slower flavours took it to +2.2 ps
+with no cell repair, and the five slow leaves then still changed 45 cells.
+An earlier form of the shift session, without the flavours, repaired the
+hold with cells. The functional session split 91
+slow nets, 8 of them register outputs by a buffer, read setup at -7.4 ps at
+SS (left to the swap ECO) and hold at +3.8 ps (met), and left 67 pins over
+the margin on its estimates.
+
+Clock tree stage
+----------------
+
+``make cts`` then ``make global-route`` (eight threads). ``make
+clock-report`` on the clock tree database (placement parasitics, the
+workload run at gate level on its netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree-1
+     - tree-2
+   * - core_clk mean arrival at SS, registers (ps)
+     - 356.5
+     - 320.1 (aim 356.6)
+   * - earliest to latest at SS (ps)
+     - 294.6 to 399.1
+     - 261.1 to 359.0 (97.9)
+   * - mean at TT / FF (ps)
+     - 
+     - 246.5 / 207.1
+   * - trunk (root, centre, halves, quarters, branches)
+     - 79 LVT: 33 ``BUFx12``, 26 ``BUFx16f``, 20 ``BUFx24``
+     - 79 SLVT: 46 ``BUFx12``, 22 ``BUFx16f``, 11 ``BUFx24``
+   * - leaves
+     - 1,285, ``BUFx2`` to ``BUFx12``
+     - 1,285, ``BUFx2`` to ``BUFx24`` (24 ``BUFx16f``, 12 ``BUFx24``)
+   * - clock power at TT, workload (default activity)
+     - 4.10 mW
+     - 4.38 mW (12.1 mW)
+   * - slew and wire buffers of ``repair_design`` after the tree
+     - (235 counted, 204 of them the placement stage's)
+     - 27 in 11 nets
+   * - scan enable buffers
+     - 220 (chain of 18 levels)
+     - 1,099 (1,031, 64 and 4 in three levels; 1,015 ``BUFx3``)
+   * - setup buffers of the repair after the tree
+     - 33
+     - 28
+   * - hold cells, functional and shift
+     - 4,947 (4,672 and 275)
+     - 4,470 (4,376 and 94)
+
+The SLVT trunk takes 36.4 ps off the mean at SS and 0.28 mW onto the clock
+power on the workload: the trunk runs every cycle, and its SLVT cells draw
+more internal power than LVT ones of the same size (the 46 SLVT
+``BUFx12`` draw 0.847 mW). The power stays within the aim of 5.0 mW.
+
+Global routing: no overflow (M2 45.4%, M3 40.0% of resources), setup and
+hold met at SS and FF after repair. The slew repair with the raised M6/M7
+capacitance and the 10% margin inserted 23 buffers in 12 nets; setup
+repair 118 buffers; hold 752 cells in the shift session (tree-1: 242) and
+58 in the functional one (tree-1: 94). The database holds 109,264 cells
+besides taps and macros (tree-1: 108,382), 5,279 of them hold cells (aim at
+most 5,951), and the global route's wire length is 764,204 um (tree-1:
+761,895). With global route parasitics the clock pins at SS spread from
+236.7 to 396.0 ps (``report_clock_latency``).
