@@ -33,9 +33,13 @@ flavor_mend_start
 # Port skew. Sign-off bounds how far the clock at a register on a port may
 # stand from the mean arrival of core_clk's sinks at SS (5% of the period,
 # 47.05 ps). Close-2's route put the pixel output registers' leaf at 50.2 ps
-# from it. A leaf whose port registers stand over ECO_VT_PORT_SKEW_PS from
+# after it. A leaf whose port registers stand over ECO_VT_PORT_SKEW_PS after
 # the mean gets faster flavors on its buffer and then on the buffers above
-# it, one at a time, as long as hold at FF stays at the target.
+# it, one at a time, as long as hold at FF stays at the target. A leaf whose
+# port registers stand that far before the mean (release 1.1's tree put
+# fetch_input registers 45.0 ps before it at the clock tree stage) gets a
+# slower flavor on its own buffer, as long as setup at SS and hold at FF
+# stay at their targets.
 proc clock_arrivals {} {
   set arrivals [dict create]
   foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
@@ -98,6 +102,7 @@ proc mend_port_skew {} {
     set mean [expr {$sum / [dict size $arrivals]}]
     # the leaf nets of the port registers over the bound
     set late [dict create]
+    set early [dict create]
     set worst 0.0
     foreach register $ports {
       set clock_pin [get_pins -quiet $register/CLK]
@@ -108,11 +113,45 @@ proc mend_port_skew {} {
       set worst [expr {max($worst, abs($skew))}]
       if {$skew > $bound} {
         dict set late [get_full_name [get_nets -of_objects $clock_pin]] 1
+      } elseif {$skew < -$bound} {
+        dict set early [get_full_name [get_nets -of_objects $clock_pin]] 1
       }
     }
-    puts [format "port skew, round %d: mean %.1f ps, worst port register %.1f ps from it, %d leaves over %.1f ps" \
-      $round $mean $worst [dict size $late] $bound]
-    if {![dict size $late]} break
+    puts [format "port skew, round %d: mean %.1f ps, worst port register %.1f ps from it, %d leaves late and %d early by over %.1f ps" \
+      $round $mean $worst [dict size $late] [dict size $early] $bound]
+    if {![dict size $late] && ![dict size $early]} break
+    foreach net_name [dict keys $early] {
+      set net [$block findNet $net_name]
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq ""} continue
+      set master [$driver getMaster]
+      set slower_master "NULL"
+      if {[regexp {_ASAP7_75t_(SL|L)$} [$master getName] -> flavor]} {
+        set slower_master [flavor_master $master [dict get {SL L L R} $flavor]]
+      }
+      if {$slower_master eq "NULL" || [$slower_master getWidth] != [$master getWidth]} {
+        puts "port skew: [$driver getName] has no slower flavor"
+        continue
+      }
+      set touch [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      set before_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+      set before_hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+      $driver swapMaster $slower_master
+      set after_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+      set after_hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+      if {$after_setup < min($::setup_margin, $before_setup) || $after_hold < min($::hold_margin, $before_hold)} {
+        $driver swapMaster $master
+        puts [format "port skew: %s kept, setup at SS would go to %.1f ps, hold at FF to %.1f ps" \
+          [$driver getName] $after_setup $after_hold]
+      } else {
+        if {![dict exists $::swaps [$driver getName]]} { dict set ::swaps [$driver getName] [$master getName] }
+        incr swapped
+        puts "port skew: [$driver getName] [$master getName] -> [$slower_master getName]"
+      }
+      $driver setDoNotTouch $touch
+    }
     foreach net_name [dict keys $late] {
       # the first buffer up the tree from this leaf that has a faster flavor
       set net [$block findNet $net_name]

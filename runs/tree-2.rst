@@ -49,7 +49,14 @@ An earlier form of the shift session, without the flavours, repaired the
 hold with cells. The functional session split 91
 slow nets, 8 of them register outputs by a buffer, read setup at -7.4 ps at
 SS (left to the swap ECO) and hold at +3.8 ps (met), and left 67 pins over
-the margin on its estimates.
+the margin on its estimates. The swap ECO's functional session, run on the
+shift session's database with tree-1's filled-track parasitics, found two
+leaves whose port registers stood 42.2 ps before the mean arrival (the
+swap ECO had mended late ones only: it now gives an early leaf a slower
+flavour, both ``BUFx2`` LVT to RVT, then 36.8 ps at worst) and took setup
+at SS from -7.4 to +2.9 ps with four faster flavours; hold at FF +2.2 ps.
+So the misses that tree-1's closure ECO changed cells for, besides the slow
+nets and leaves, were within reach of flavour swaps.
 
 Clock tree stage
 ----------------
