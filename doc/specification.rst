@@ -513,16 +513,18 @@ with the same capacitance and a margin of 10% below the Liberty limit
 database, whose global route repaired slew with the plain capacitance and
 no margin, the ECO found 2,314 pins over its margin.
 
-The ECO changes a cell only where the routed database misses, since any
-change routes the whole die again: hold under 0 ps in either mode and
-corner, slew over its margin, a clock pin over its slew bound, or setup at
-SS more than 10 ps under 0. A shallower setup miss is left to the swap ECO,
-which closed close-1b's -17.0 ps with two faster flavours. A hold miss in
-the shift mode is first mended by slower flavours on its paths, to the swap
-ECO's target of 2 ps, since the swap ECO judges the shift mode but mends
-none of its hold; cells are repaired only where that leaves a miss. Where
-no cell changed, the route after the ECO is skipped and the routed
-database goes on to the swap ECO with its wires as they are.
+The ECO mends by flavour swaps first and changes a cell only for what they
+leave, since any cell change routes the whole die again. A hold miss in the
+shift mode is mended by slower flavours on its paths, and setup misses at
+SS and pins over the slew margin by faster ones (a slow net's driver, not a
+register), each to the swap ECO's target of 2 ps and each kept only where
+no pin that it moves falls below that target. Cells are then changed for
+hold under 0 ps in either mode and corner, slew still over its margin, a
+clock pin over its slew bound, or setup at SS more than 10 ps under 0; a
+shallower setup miss is left to the swap ECO, which closed close-1b's
+-17.0 ps with two faster flavours. Where no cell changed, the route after
+the ECO is skipped and the routed database goes on to the swap ECO with its
+wires as they are.
 
 Power grid
 ----------

@@ -145,11 +145,12 @@ export ECO_MAX_SLEW_PS := 290
 # buffer that takes the far half of a register's slow net
 export ECO_SPLIT_BUFFER := BUFx4_ASAP7_75t_L
 $(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
-	$(call stamp,flow/eco_parasitics.tcl flow/names.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/leakage_common.tcl flow/flavor_mend.tcl flow/eco_shift.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SWAP_SETUP_PS) $(ECO_CLOCK_SLEW_PS) $(ECO_MAX_SLEW_PS) $(ECO_SPLIT_BUFFER) $(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
+	$(call stamp,flow/eco_parasitics.tcl flow/names.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/leakage_common.tcl flow/flavor_mend.tcl flow/eco_shift.tcl flow/eco_flavors.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SWAP_SETUP_PS) $(ECO_CLOCK_SLEW_PS) $(ECO_MAX_SLEW_PS) $(ECO_SPLIT_BUFFER) $(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
 $(BUILD)/5_3_eco_unrouted.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(ROUTE_MALLOC)
 	$(call run,$(OPENROAD) flow/eco_parasitics.tcl,5_3_eco_parasitics)
 	$(call run,$(OPENROAD) flow/eco_shift.tcl,5_3_eco_shift)
+	$(call run,$(OPENROAD) flow/eco_flavors.tcl,5_3_eco_flavors)
 	$(call run,$(ROUTER) flow/eco_func.tcl,5_3_eco_func)
 
 # The route after the ECO is a route of the whole die (eco_route.tcl), with

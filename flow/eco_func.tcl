@@ -7,13 +7,13 @@ source flow/common.tcl
 source flow/eco_common.tcl
 source flow/clock_leaves.tcl
 set build $::env(BUILD)
-read_db $build/5_3_eco_shift.odb
+read_db $build/5_3_eco_flavors.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set ::clock_tree_built 1
 load_timing {slow fast} constraints/wte_func.sdc
 eco_read_parasitics $build/eco_parasitics
-eco_report "func routed" {slow fast} 0
+eco_report "func flavors" {slow fast} 0
 set before [eco_snapshot]
 eco_start_routing
 

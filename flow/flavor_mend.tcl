@@ -12,6 +12,9 @@ proc flavor_mend_start {} {
   if {![info exists ::swaps]} { set ::swaps [dict create] }
 }
 
+# Registers may change flavor unless a session sets this to 0.
+set ::flavor_mend_registers 1
+
 set ::faster {R L L SL}
 set ::slower {SL L L R}
 
@@ -25,6 +28,7 @@ proc path_cells {path_end} {
     set db_inst [sta::sta_to_db_inst $inst]
     set master [$db_inst getMaster]
     if {[$master isBlock] || [$db_inst isDoNotTouch]} continue
+    if {!$::flavor_mend_registers && [$master isSequential]} continue
     set clock_driver 0
     foreach out [get_pins -of_objects $inst -filter "direction == output"] {
       if {[is_clock_net [$out net]]} { set clock_driver 1 }

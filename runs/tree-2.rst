@@ -116,3 +116,90 @@ besides taps and macros (tree-1: 108,382), 5,279 of them hold cells (aim at
 most 5,951), and the global route's wire length is 764,204 um (tree-1:
 761,895). With global route parasitics the clock pins at SS spread from
 236.7 to 396.0 ps (``report_clock_latency``).
+
+Detailed routing
+----------------
+
+``make route`` (12 threads): 1 h 42 min of detailed routing (tree-1: 2 h
+14 min), no violation and no antenna fault, 574,055 um of wire (tree-1:
+573,389 um), peak 31.8 GB. The violations fell 31,589, 4,177, 2,924, 142,
+12, 5, 0 over seven passes (tree-1: 32,885 to 0 over eight).
+
+``make clock-report`` on the routed database (extracted parasitics, the
+workload at gate level on its netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, final database
+     - tree-1, routed
+     - tree-2, routed
+   * - core_clk mean arrival at SS (ps)
+     - 411.3
+     - 333.7
+     - 302.6 (aim 329.0)
+   * - earliest to latest at SS (ps)
+     - spread 105.0
+     - 275.0 to 389.7 (114.7)
+     - 245.1 to 356.6 (111.5)
+   * - core_clk mean arrival at TT / FF (ps)
+     - 299.2 / 
+     - 253.7 / 
+     - 234.5 / 198.3
+   * - clock wire, routed (um)
+     - 61,915
+     - 55,698
+     - 55,662
+   * - clock power at TT, workload (default activity)
+     - 6.44 mW (21.2 mW)
+     - 3.90 mW (11.1 mW)
+     - 4.18 mW (11.8 mW)
+   * - hold cells
+     - 11,903
+     - 5,283
+     - 5,279
+
+The mean insertion lies 26.4% below release 1.0's final figure, within the
+aim of a fifth; the clock power lies 35% below release 1.0's, and 0.28 mW
+above tree-1's, the price of the SLVT trunk.
+
+Closure ECO
+-----------
+
+The first run of ``make eco`` on this route, with the ECO as committed in
+0871591 (cells only for misses, shift hold by flavours first):
+
+* shift session: hold at FF -2.0 ps; six cells to slower flavours took it
+  to +3.0 ps; no clock leaf over its bound, no register on a branch net; no
+  cell changed.
+* functional session: setup at SS -29.6 ps on 8 endpoints with the tracks
+  filled, hold met, 115 pins over the slew margin on 18 nets (13 enables of
+  cloned gates behind an ``AO21x1``, three register outputs, a ``BUFx10``
+  with 105 loads and a ``BUFx6f`` with 44). It split the 18 nets, which took
+  setup to -40.2 ps on their estimates, repaired setup with 17 resized
+  cells (15 of them flavour swaps) and a buffer, changed 152 cells and
+  started the route of the whole die. That route was stopped, since most
+  of what it answered could be mended by flavours.
+
+The functional session now mends by flavours first: setup at SS by faster
+flavours on the failing paths, then each slow net's driver (not a
+register) by a faster flavour. The same steps inside the functional
+session, which runs at the router's 12 threads, stopped with a segmentation
+fault after the first mending pass, and ran through at four threads in a
+probe session, so they stand in a session of their own
+(``flow/eco_flavors.tcl``) at the flow's eight threads. Second run:
+
+* flavours: 7 cells faster took setup at SS from -29.6 to +2.4 ps; 15
+  drivers faster took 14 of the 16 non-register slow nets under the margin
+  (the 13 gate enables ``AO21x1`` RVT to LVT, 290.3 to 338.6 ps down to
+  236.9 to 277.6 ps; the ``BUFx6f`` 297.5 to 288.7 ps); the ``BUFx10`` with
+  105 loads went from 339.0 to 329.4 ps at SLVT and stays over.
+* functional session: 64 pins over the margin on 4 nets, split: the
+  ``BUFx10`` net and three register outputs (``SDFHx1``, 3 or 4 loads over
+  64.5 to 68.4 um), whose registers keep their flavour. Setup +2.4 ps,
+  hold +3.0 ps. 64 cells changed, 205 nets to route again, so the route of
+  the whole die runs (``5_3_eco_route``).
+
+So the closure ECO still changes cells on tree-2, for four slow nets; the
+second whole-die route of the budget is being spent on them.
