@@ -222,7 +222,8 @@ Release 1.1 is not complete; the last column says what has been run so far.
      - ``make clock-report``, which runs the workload at gate level on the
        database's own netlist: release 1.0's clock tree database 6.67 mW
        (21.5 mW with every gate open), its final database 6.44 mW (sign-off
-       6.45 mW); the trees of release 1.1 in runs/tree-1.rst.
+       6.45 mW); the trees of release 1.1 in runs/tree-1.rst and
+       runs/tree-2.rst.
    * - C2
      - A baseline on release 1.0's final database would mean both whole-die
        routes again, with the router's memory leaving no room for a second
@@ -238,12 +239,14 @@ Release 1.1 is not complete; the last column says what has been run so far.
        every run and forces a second whole-die route.
      - The loss is taken up before detailed routing, and two routes are
        budgeted until a run shows the ECO changing nothing.
-     - Global routing repairs setup with the filled tracks' coupling on M6
-       and M7 (specification, Timing closure margins); at global route
-       setup +20.3 ps at SS with the plain capacitance (runs/tree-1.rst).
-       Open: the closure ECO's first run on the routed database read the
-       tree's nets without parasitics and stopped, so its count of changed
-       cells is not known.
+     - Global routing repairs setup, and slew to the ECO's margin, with the
+       filled tracks' coupling on M6 and M7 (specification, Timing closure
+       margins). The closure ECO mends by flavour swaps first, changes cells
+       only for what they leave, and skips the whole-die route where no
+       cell changed. Open: on tree-2's route the flavours closed setup and
+       the shift hold, and four slow nets were still split (64 changed
+       cells), so the second whole-die route of the budget runs
+       (runs/tree-2.rst).
    * - C4
      - A gate that drives its registers directly reaches them a stage early,
        so the tree builder pads ahead of the gate with buffers that run every
@@ -258,4 +261,5 @@ Release 1.1 is not complete; the last column says what has been run so far.
        that raised leakage could still pass.
      - The bar is set below the sign-off leakage of release 1.1's closed
        database before the ECO's sign-off run.
-     - Open: release 1.1 has no closed database yet.
+     - Open: release 1.1 has no closed database yet (its closure ECO's
+       route runs, runs/tree-2.rst).

@@ -48,40 +48,48 @@ mW and at SS, 100 C 2.492 to 1.604 mW.
 **Release 1.1, in progress: clock power recovery.** Main now builds the
 next release, whose databases are not signed off: release 1.0 at commit
 e73f3cb stays the signed-off hand-off. Release 1.1 keeps the RTL's function,
-the outline, the floorplan and the macros, and changes the clock tree and
-everything after it:
+the outline, the floorplan, the placement and the macros, and changes the
+clock tree and everything after it:
 
 - The assertion gate now stands in rtl/ (release 1.0's random start seeds 3,
   6 and 7 failed 36 of 36 bench runs there), and the stages after synthesis
   are keyed on the synthesized netlist instead of the RTL text.
 - The clock tree is the flow's own (`flow/clock_tree.tcl`, specification,
-  Clock tree): an H-tree trunk, one sized leaf level below every clock gate,
-  seven cells from the port to every register. The scan chains follow the
-  clock gates, and global routing repairs setup with the coupling of the
-  reserved M7 tracks counted.
+  Clock tree): an H-tree trunk in SLVT, one sized leaf level below every
+  clock gate, seven cells from the port to every register. The scan chains
+  follow the clock gates, and the scan enable is distributed by a tree of
+  clusters built at the clock tree stage (`flow/scan_enable.tcl`).
+- Global routing repairs slew and setup with the coupling of the reserved
+  M7 tracks counted, slew to the closure ECO's margin.
+- The closure ECO mends by flavor swaps first and changes cells only for
+  what they leave; where it changes none, the route of the whole die after
+  it is skipped (specification, Timing closure margins).
 - `make clock-report` measures a tree on any database, with clock power on
   the workload run at gate level on that database's netlist.
 
+The release 1.1 figures are those of run tree-2, the current build
+(runs/tree-2.rst); run tree-1 was the first build of the own tree.
+
 | figure | release 1.0 | release 1.1 | run |
 |---|---|---|---|
-| clock power at TT on the workload, clock tree stage | 6.67 mW | 4.10 mW | tree-1 (`make clock-report`) |
-| clock power at TT on the workload, final database (1.1: routed, before the closure ECO) | 6.44 mW (own script), 6.45 mW (sign-off) | 3.90 mW (aim 5.0 mW) | tree-1 (`make clock-report`) |
-| core_clk mean arrival at SS, clock tree stage | 445.8 ps | 356.5 ps (aim 356.6) | tree-1 |
-| core_clk mean arrival at SS, final database (1.1: routed, before the closure ECO) | 411.3 ps (own script), 384.2 ps (sign-off) | 333.7 ps (aim 329.0 ps, missed by 4.7 ps) | tree-1 |
-| earliest to latest arrival at SS, clock tree stage | 383.0 to 492.5 ps | 294.6 to 399.1 ps | tree-1 |
-| clock buffers, core_clk | 2,486 BUFx12 | 79 trunk (BUFx12 to BUFx24), 1,285 leaves (BUFx2 to BUFx12) | tree-1 |
-| clock gates | 319 ICGx1 | 319 and 189 copies, ICGx1 to ICGx5 | tree-1 |
-| hold cells, clock tree stage | 11,352 | 4,947 | tree-1 |
-| hold cells, final database (1.1: routed, before the closure ECO; aim at most 5,951) | 11,903 | 5,283 | tree-1 |
-| detailed route, 12 threads | 2 h 29 min, 559,722 um, no violation | 2 h 14 min, 573,389 um, no violation | close-2b, tree-1 |
-| setup and hold after the clock tree stage's repairs | -25.5 / -2.2 ps | 0 / 0 ps | tree-1 |
-| total power at TT, leakage at TT and at SS 100 C, sign-off figures, rebuild time | 44.81 mW, 1.120 and 1.604 mW (after the leakage ECO) | not yet: closure ECO, finish, leakage ECO and sign-off not run | close-2b |
+| clock power at TT on the workload, clock tree stage | 6.67 mW | 4.38 mW | tree-2 (`make clock-report`) |
+| clock power at TT on the workload, final database (1.1: routed, before the closure ECO) | 6.44 mW (own script), 6.45 mW (sign-off) | 4.18 mW (aim 5.0 mW) | tree-2 (`make clock-report`) |
+| core_clk mean arrival at SS, clock tree stage | 445.8 ps | 320.1 ps (aim 356.6) | tree-2 |
+| core_clk mean arrival at SS, final database (1.1: routed, before the closure ECO) | 411.3 ps (own script), 384.2 ps (sign-off) | 302.6 ps (aim 329.0 ps) | tree-2 |
+| earliest to latest arrival at SS, same databases | spread 105.0 ps | 245.1 to 356.6 ps (111.5) | tree-2 |
+| clock buffers, core_clk | 2,486 BUFx12 | 79 trunk in SLVT (46 BUFx12, 22 BUFx16f, 11 BUFx24), 1,285 leaves (BUFx2 to BUFx24), 8 stage buffers, 2 roots | tree-2 |
+| clock gates | 319 ICGx1 | 319 and 189 copies, ICGx1 to ICGx5 | tree-2 |
+| hold cells, clock tree stage | 11,352 | 4,470 | tree-2 |
+| hold cells, final database (1.1: routed, before the closure ECO; aim at most 5,951) | 11,903 | 5,279 | tree-2 |
+| cells besides taps and macros, global route | 117,219 | 109,264 | tree-2 |
+| detailed route, 12 threads | 2 h 29 min, 559,722 um, no violation | 1 h 42 min, 574,055 um, no violation | close-2b, tree-2 |
+| setup and hold after the clock tree stage's repairs | -25.5 / -2.2 ps | 0 / 0 ps | tree-2 |
+| total power at TT, leakage at TT and at SS 100 C, sign-off figures, rebuild time | 44.81 mW, 1.120 and 1.604 mW (after the leakage ECO) | not yet: the closure ECO's route, swap ECO, finish, leakage ECO and sign-off not run | close-2b |
 
-On main, `make signoff` now builds release 1.1's databases, which are
-routed but have not been through the closure ECO or sign-off, so it is
-expected to fail until they are. The closure ECO (`make eco`) stops on the
-routed database (runs/tree-1.rst and Open items). The
-figures and targets below are release 1.0's.
+On main, `make signoff` builds release 1.1's databases, which are routed
+but have not been through the closure ECO's route, finish or sign-off, so
+it is expected to fail until they are (Open items). The figures and
+targets below are release 1.0's.
 
 ## Targets and results
 
@@ -205,20 +213,24 @@ frozen on the closed database; runs/close-2.rst).
 
 Release 1.1 is not complete. Open on main:
 
-- The closure ECO stops on the routed database (runs/tree-1.rst). With the
-  tree's nets renamed for its parasitics, it reads setup -7.4 ps at SS on
-  one endpoint, hold met, shift hold -2.5 ps at FF (55 cells changed), and
-  2,314 pins over the 290 ps slew margin, among them nets of 97 to 120 loads
-  that `repair_design` drove with one `BUFx24` after the tree, and a clock
-  leaf (`clock_leaf_54`), on which its net split stopped (ODB-0373). The ECO
-  still changes cells, so the second whole-die route (C3) is not avoided.
-- The mean insertion on the routed database (333.7 ps at SS) misses the aim
-  of a fifth below release 1.0's final figure (329.0 ps) by 4.7 ps; the
-  trunk's wires, not its cells, set its delay.
-- Finish, the leakage ECO with its bar set below release 1.1's closed
-  leakage (C5), both sign-off runs, views, timing reports, the integration
-  notes' clock figures, and `make signoff` from a clean checkout with its
-  time, have not been run for release 1.1.
+- The closure ECO still changes cells on tree-2's route (runs/tree-2.rst):
+  after flavor swaps took setup at SS from -29.6 to +2.4 ps and 14 of 16
+  slow nets under the 290 ps margin, four nets stay over it (three register
+  outputs, which keep their flavor, and a `BUFx10` with 105 loads at
+  329.4 ps in SLVT) and are split, so the second route of the whole die
+  runs (C3 not yet met). Global routing's slew repair with the filled-track
+  capacitance and a 10% margin did not catch these four.
+- The swap ECO, finish, the leakage ECO with its bar set below release
+  1.1's closed leakage (C5), both sign-off runs with `--record` and
+  `--release`, views, timing reports, the integration notes' clock figures,
+  the clock report on the final database, and `make signoff` from a clean
+  checkout with its time, have not been run for release 1.1.
+- The closure ECO's faster flavors in the functional mode are not judged
+  again in the shift mode (the swap ECO judges its own swaps there): a
+  faster cell on a path that the shift mode also times could lose shift
+  hold unseen until sign-off.
+- The SLVT trunk costs 0.28 mW of clock power on the workload against
+  tree-1's LVT trunk, for 36 ps less mean insertion.
 
 These stay open or unchecked in release 1.0:
 
@@ -270,7 +282,7 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | `make ci-early` | `signoff run --early` on the placed database |
 | `make ci-floorplan` | the floorplan and scan target check |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, fill and GDS |
-| `make eco` | ECO on the routed database in both modes, timed with the reserved M7 tracks filled, the detailed route of the whole die again, and the timing ECO by flavor swaps |
+| `make eco` | ECO on the routed database in both modes, timed with the reserved M7 tracks filled: flavor swaps first, cell changes for what they leave, the detailed route of the whole die again only where a cell changed, and the timing ECO by flavor swaps |
 | `make signoff` | every stage through the GDS and the leakage-recovery ECO, then the full `signoff run` of both configurations beside the project's own checks; fails unless both end SIGNOFF PASS and every check passes |
 | `make leakage`, `make leakage-checks` | the leakage-recovery ECO on the closed database, its GDS, and its Vt mix and reserved-track timing |
 | `make views` | hand-off views of the leakage ECO's database: Liberty at SS, TT and FF, SPEF, abstract LEF, GDS, netlist and SDC |
