@@ -107,6 +107,13 @@ power on the workload: the trunk runs every cycle, and its SLVT cells draw
 more internal power than LVT ones of the same size (the 46 SLVT
 ``BUFx12`` draw 0.847 mW). The power stays within the aim of 5.0 mW.
 
+The scan shift simulation (``tests/scan_shift/run.sh``) passes through all
+eight chains on the clock tree database with the new scan enable tree (a
+copy with the tree's nets renamed, since the netlist writer refuses a net
+that shares a cell's name; the finish stage renames them the same way). The
+Vt mix of the clock tree database: LVT 22.70%, RVT 64.79%, SLVT 12.51% of
+108,314 cells (bound 32%).
+
 Global routing: no overflow (M2 45.4%, M3 40.0% of resources), setup and
 hold met at SS and FF after repair. The slew repair with the raised M6/M7
 capacitance and the 10% margin inserted 23 buffers in 12 nets; setup
