@@ -109,8 +109,8 @@ more internal power than LVT ones of the same size (the 46 SLVT
 
 The scan shift simulation (``tests/scan_shift/run.sh``) passes through all
 eight chains on the clock tree database with the new scan enable tree (a
-copy with the tree's nets renamed, since the netlist writer refuses a net
-that shares a cell's name; the finish stage renames them the same way). The
+copy with the tree's nets renamed, since the simulator refuses a netlist whose net
+shares a cell's name; the finish stage renames them the same way). The
 Vt mix of the clock tree database: LVT 22.70%, RVT 64.79%, SLVT 12.51% of
 108,314 cells (bound 32%).
 
