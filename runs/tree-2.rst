@@ -210,3 +210,50 @@ probe session, so they stand in a session of their own
 
 So the closure ECO still changes cells on tree-2, for four slow nets; the
 second whole-die route of the budget is being spent on them.
+
+Why global routing's slew repair missed the four nets: the worst load slew
+at SS or FF of each net in three readings, from probe sessions on the
+global route database (its estimates, after its repairs, plain and with the
+raised M6/M7 capacitance) and on the routed database (the ECO's baseline
+extraction and its filled-track copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - global route, plain (ps)
+     - global route, raised (ps)
+     - routed, baseline (ps)
+     - routed, tracks filled (ps)
+   * - ``net5493`` (``BUFx10``, 105 loads)
+     - 202.5
+     - 202.5
+     - 339.0
+     - 339.0
+   * - ``_002280_`` (register output)
+     - 189.2
+     - 189.2
+     - 157.4
+     - 304.2
+   * - ``_002360_`` (register output)
+     - 192.2
+     - 211.3
+     - 218.3
+     - 322.9
+   * - ``_003065_`` (register output)
+     - 288.4
+     - 292.1
+     - 293.1
+     - 294.9
+   * - ``_021246_`` (gate enable, mended by a flavour)
+     - 220.9
+     - 247.3
+     - 252.9
+     - 338.6
+
+Two causes: on ``net5493`` the routed wires alone read 67% more than the
+global route's estimate (no coupling to the tracks in it), and would break
+the Liberty limit at sign-off too; on the others the filled tracks' late
+coupling adds up to 150 ps, far beyond what the raised capacitance of 0.028
+fF/um gives the estimate. ``_003065_`` stayed over the 288 ps margin after
+global routing's own repair.
