@@ -241,7 +241,7 @@ that changed the design.
 
    * - tree-2 (release 1.1: SLVT trunk, scan enable tree; routed, closure ECO)
      - 7d388d3
-     - detailed route; closure ECO's route running
+     - closure ECO and its route of the whole die (0 violations)
      - -29.6 (SS, tracks filled, routed); +2.4 after flavours
      - -50.9 (routed, tracks filled)
      - -2.0 (FF, shift, tracks filled); +3.0 after flavours

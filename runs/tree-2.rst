@@ -257,3 +257,14 @@ the Liberty limit at sign-off too; on the others the filled tracks' late
 coupling adds up to 150 ps, far beyond what the raised capacitance of 0.028
 fF/um gives the estimate. ``_003065_`` stayed over the 288 ps margin after
 global routing's own repair.
+
+Route after the closure ECO
+---------------------------
+
+``5_3_eco_route`` (12 threads, every signal wire destroyed and the whole die
+routed again on its guides): 2 h 13 min of detailed routing, violations
+31,534, 4,207, 3,034, 183, 21, 20, 20, 0 over eight passes (the main route:
+31,589 to 0 over seven), no antenna fault, 574,037 um of wire, peak
+32.6 GB. The swap ECO (``5_4_vt``) was started on it at the end of the
+working session and did not finish there; it, finish, the leakage ECO and
+sign-off are the next steps.
