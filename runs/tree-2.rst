@@ -265,6 +265,16 @@ Route after the closure ECO
 routed again on its guides): 2 h 13 min of detailed routing, violations
 31,534, 4,207, 3,034, 183, 21, 20, 20, 0 over eight passes (the main route:
 31,589 to 0 over seven), no antenna fault, 574,037 um of wire, peak
-32.6 GB. The swap ECO (``5_4_vt``) was started on it at the end of the
-working session and did not finish there; it, finish, the leakage ECO and
-sign-off are the next steps.
+32.6 GB.
+
+Swap ECO (``5_4_vt``, tracks filled): functional setup at SS -7.7 ps on
+the new route, +3.2 ps after two faster flavours; hold at FF +2.3 ps. Port
+registers: 604, two leaves' registers 42.7 ps before the mean arrival
+(306.3 ps), both leaf buffers ``BUFx2`` LVT to RVT, then 37.1 ps at worst.
+The shift session judged the four swaps and undid none: shift hold +2.3 ps
+at FF, +19.5 ps at SS.
+
+``make finish``: fill, netlist and GDS, 604,355 cell instances of 193
+masters in the stream, every cut layer's DEF vias present, no error. The
+leakage ECO, both sign-off runs, views and the clock report on the final
+database are next.

@@ -85,11 +85,12 @@ The release 1.1 figures are those of run tree-2, the current build
 | detailed route, 12 threads | 2 h 29 min, 559,722 um, no violation | 1 h 42 min, 574,055 um, no violation | close-2b, tree-2 |
 | setup and hold after the clock tree stage's repairs | -25.5 / -2.2 ps | 0 / 0 ps | tree-2 |
 | route after the closure ECO, 12 threads | 3 h 47 min | 2 h 13 min, 574,037 um, no violation | close-2, tree-2 |
-| total power at TT, leakage at TT and at SS 100 C, sign-off figures, rebuild time | 44.81 mW, 1.120 and 1.604 mW (after the leakage ECO) | not yet: swap ECO, finish, leakage ECO and sign-off not run | close-2b |
+| setup at SS / hold at FF, reserved tracks filled, after the swap ECO (own reading) | +12.0 / +2.6 ps | +3.2 / +2.3 ps | close-2b, tree-2 |
+| total power at TT, leakage at TT and at SS 100 C, sign-off figures, rebuild time | 44.81 mW, 1.120 and 1.604 mW (after the leakage ECO) | not yet: leakage ECO and sign-off not run | close-2b |
 
-On main, `make signoff` builds release 1.1's databases, which are routed
-and through the closure ECO's route but not through the swap ECO, finish or
-sign-off, so it is expected to fail until they are (Open items). The figures and
+On main, `make signoff` builds release 1.1's databases, which are through
+the closure ECO, its route, the swap ECO and finish, but not through the
+leakage ECO or sign-off, so it is not yet known to pass (Open items). The figures and
 targets below are release 1.0's.
 
 ## Targets and results
@@ -222,8 +223,8 @@ Release 1.1 is not complete. Open on main:
   runs (C3 not yet met). Global routing's slew repair with the filled-track
   capacitance and a 10% margin did not catch these four. That route ended
   with no violation in 2 h 13 min (574,037 um).
-- The swap ECO, finish, the leakage ECO with its bar set below release
-  1.1's closed leakage (C5), both sign-off runs with `--record` and
+- The leakage ECO with its bar set below release 1.1's closed leakage
+  (C5), both sign-off runs with `--record` and
   `--release`, views, timing reports, the integration notes' clock figures,
   the clock report on the final database, and `make signoff` from a clean
   checkout with its time, have not been run for release 1.1.
