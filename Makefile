@@ -12,6 +12,10 @@ export NUM_CORES := 8
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 export CORE_UTILIZATION := 54
 export CORE_ASPECT_RATIO := 1.5
+# the outline fixed at RTL freeze (specification, Floorplan): 4,471 sites of
+# 0.054 um by 597 rows of 0.27 um, a core of 241.434 x 161.19 um
+export CORE_SITES := 4471
+export CORE_ROWS := 597
 export MACRO_HALO := 2
 export CHANNEL_WIDTH := 14
 export SIGNAL_LAYERS := M2-M7
@@ -82,7 +86,7 @@ $(STAMPS)/netlist.sha256: $(BUILD)/1_synth.odb FORCE
 
 # floorplan and power grid
 $(STAMPS)/floorplan.sha256: $(STAMPS)/netlist.sha256 FORCE
-	$(call stamp,flow/floorplan.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(MACRO_HALO) $(CHANNEL_WIDTH) $(SCAN_CHAINS) $(NUM_CORES),$<)
+	$(call stamp,flow/floorplan.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_SITES) $(CORE_ROWS) $(MACRO_HALO) $(CHANNEL_WIDTH) $(SCAN_CHAINS) $(NUM_CORES),$<)
 
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha256 | $(BUILD)/1_synth.odb
 	$(call run,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan)

@@ -65,8 +65,10 @@ ROUTER = LD_PRELOAD=$(ROUTE_MALLOC) openroad -no_init -threads $(ROUTE_CORES) -e
 # Timing closure margins)
 export FILLED_TRACK_CAPACITANCE := M6 0.028 M7 0.028
 # slew margin of global routing's repair (percent below the Liberty limit of
-# 320 ps): 10% gives 288 ps, the closure ECO's margin (ECO_MAX_SLEW_PS)
-export GLOBAL_ROUTE_SLEW_MARGIN := 10
+# 320 ps): 20% gives 256 ps, within the closure ECO's margin of 260 ps
+# (ECO_MAX_SLEW_PS), so that the ECO finds few nets to mend (tree-2 ran 10%
+# against the ECO's 290 ps)
+export GLOBAL_ROUTE_SLEW_MARGIN := 20
 # Global routing takes half the M2 tracks and 40% of M3 off its estimate, so
 # that fewer wires stay on the layers where the cells' pins are reached.
 export ROUTING_ADJUSTMENT := M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -140,8 +142,12 @@ export ECO_HOLD_MARGIN := 5
 export ECO_CLOCK_SLEW_PS := 55
 # slew that a data pin may reach at SS or FF after the ECO (ps): every ASAP7
 # pin's Liberty limit is 320 ps, and FF read 6% more than SS on close-1's
-# worst net
-export ECO_MAX_SLEW_PS := 290
+# worst net. The route of the whole die after the ECO moves a net's slew
+# too: on tree-2, read at SS with the reserved tracks filled, up to 46.8 ps
+# more than on the route before it (net6057: 288.7 ps, under the former
+# margin of 290 ps, then 319.5 ps, and sign-off read 323.6 ps at FF, over
+# the limit). 260 ps leaves room for both.
+export ECO_MAX_SLEW_PS := 260
 # buffer that takes the far half of a register's slow net
 export ECO_SPLIT_BUFFER := BUFx4_ASAP7_75t_L
 $(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
@@ -173,6 +179,11 @@ export ECO_VT_HOLD_TARGET := 2
 # bound on a port register's clock from the mean of core_clk's sinks at SS
 # (ps): sign-off's is 47.05 ps, less a margin for its extraction
 export ECO_VT_PORT_SKEW_PS := 42
+# slew that a data pin may keep after the swap ECO, read at SS with the
+# reserved tracks filled (ps): a swap moves no wire, so a net over it stops
+# the stage. Sign-off read 4.5 ps more at FF than at SS on net6057 (tree-2),
+# so this is the Liberty limit of 320 ps less 5 ps.
+export ECO_VT_MAX_SLEW_PS := 315
 $(STAMPS)/vt_parasitics.sha256: $(STAMPS)/eco_route.sha256 FORCE
 	$(call stamp,flow/vt_parasitics.tcl flow/aggressor_parasitics.tcl $(TIMING_INPUTS),$(NUM_CORES),$<)
 
@@ -180,7 +191,7 @@ $(BUILD)/vt_parasitics/aggressors_late.spef: $(STAMPS)/vt_parasitics.sha256 | $(
 	$(call run,ECO_VT_IN=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/vt_parasitics.tcl,5_4_vt_parasitics)
 
 $(STAMPS)/eco_vt.sha256: $(STAMPS)/vt_parasitics.sha256 FORCE
-	$(call stamp,flow/eco_vt.tcl flow/flavor_mend.tcl flow/leakage_common.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(ECO_VT_PORT_SKEW_PS) $(NUM_CORES),$<)
+	$(call stamp,flow/eco_vt.tcl flow/flavor_mend.tcl flow/leakage_common.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(ECO_VT_PORT_SKEW_PS) $(ECO_VT_MAX_SLEW_PS) $(NUM_CORES),$<)
 
 $(BUILD)/5_4_vt.odb: $(STAMPS)/eco_vt.sha256 | $(BUILD)/vt_parasitics/aggressors_late.spef
 	$(call run,ECO_VT_MODE=func ECO_VT_IN=$(BUILD)/5_3_eco.odb ECO_VT_OUT=$(BUILD)/5_4_vt_func.odb \

@@ -265,5 +265,26 @@ if {$mode eq "func"} {
 }
 sta::delays_invalid
 slack_summary "after swaps, $mode" {slow fast}
+
+# Slew. A swap moves no wire, so a data pin whose slew the route after the
+# closure ECO took over the bound cannot be mended here: the stage stops,
+# rather than leave it to sign-off (tree-2: net6057 read 319.5 ps at SS here
+# and 323.6 ps at FF in sign-off, over the Liberty limit of 320 ps).
+set_max_transition $::env(ECO_VT_MAX_SLEW_PS) [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scene slow
+set text [sta::redirect_string_end]
+set over {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+    lappend over "$pin $slew"
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "eco_vt: unparsed slew line: $line"
+  }
+}
+if {[llength $over]} {
+  error "eco_vt $mode: [llength $over] pins over $::env(ECO_VT_MAX_SLEW_PS) ps of slew at SS, which no swap mends: [lrange $over 0 9]"
+}
+puts "slew: no data pin over $::env(ECO_VT_MAX_SLEW_PS) ps at SS"
 write_db $::env(ECO_VT_OUT)
 puts "eco_vt $mode: [expr {[clock seconds] - $start}] s"

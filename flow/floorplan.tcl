@@ -4,7 +4,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo $::env(MACRO_HALO)
 
-# outline from the synthesized area
+# The outline is the specification's (section Floorplan), fixed at RTL
+# freeze: the frozen netlist's cells and macros at 54% of the core, three
+# wide by two high, CORE_SITES sites by CORE_ROWS rows. It is not computed
+# again from a later netlist: release 1.1's assertion gate changed ABC's
+# mapping (103,994 cells against 103,023), and a core computed from it grew
+# to 241.81 x 161.73 um, a die of 40,870 um2 against the specification's
+# 40,675 um2. The utilization of the current netlist is printed and bounded.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -16,13 +22,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set site_width 0.054
 set row_height 0.27
-set core_height [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$::env(CORE_SITES) * $site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $utilization]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
+  error [format "utilization %.2f%% is more than a point from %s%%" $utilization $::env(CORE_UTILIZATION)]
+}
 
 # The core edge sits on a multiple of 2.16 um, where the rows meet the M2
 # track pattern and the SRAM pins meet the M4 tracks.

@@ -45,6 +45,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 check "outline" {abs($aspect - 1.5) < 0.01} [format "core %.2f x %.2f um, ratio %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+# The die is the specification's (section Floorplan), fixed at RTL freeze:
+# 245.754 x 165.51 um, 40,675 um2 with its margin of 2.16 um.
+check "die" {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == 245754 && [$die yMax] == 165510} \
+  [format "die %.3f x %.3f um, specification 245.754 x 165.510 um" [um [$die dx]] [um [$die dy]]]
+check "core" {[$core xMin] == 2160 && [$core yMin] == 2160 && [$core xMax] == 243594 && [$core yMax] == 163350} \
+  [format "core from %.3f, %.3f to %.3f, %.3f um, specification 2.160, 2.160 to 243.594, 163.350 um" \
+    [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 
 # macros
 set pixels [dict create]
