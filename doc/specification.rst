@@ -392,7 +392,10 @@ utilization of 54%. The frozen netlist of run route-1 has 13,991 um2 of
 standard cells (LEF area) and 7,022 um2 of macros, so the core is
 38,917 um2, or 241.43 by 161.19 um. The die adds a margin of 2.16 um on each
 side, on the grid where rows meet the M2 tracks, and is 245.75 by 165.51 um
-(40,675 um2).
+(40,675 um2). The flow takes this outline as 4,471 sites by 597 rows, not
+computed again from a later netlist: release 1.1's netlist (the RTL
+assertion gate changed the mapping) fills it to 54.26%, and the floorplan
+stops if a netlist fills it more than a point away from 54%.
 
 .. list-table::
    :header-rows: 1

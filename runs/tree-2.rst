@@ -278,3 +278,66 @@ at FF, +19.5 ps at SS.
 masters in the stream, every cut layer's DEF vias present, no error. The
 leakage ECO, both sign-off runs, views and the clock report on the final
 database are next.
+
+Sign-off of the closed database, and why tree-2 stops here
+-----------------------------------------------------------
+
+``signoff run signoff/wte.toml -j 7 --record`` on tree-2's final database
+(commit ea7b407, 40 min): SIGNOFF FAIL, 26 checks passed, two failed. Its
+record was not committed.
+
+- goals: ``die_area_um2`` 40,870 um2 against at most 40,675 um2. The
+  floorplan computed the outline from the current netlist at 54%
+  utilization, and the assertion gate that release 1.1 moved into rtl/
+  changed ABC's mapping (103,994 cells against 103,023), so the core grew
+  from the specification's 241.434 x 161.19 um to 241.812 x 161.73 um. No
+  own check looked at the outline's size (check_floorplan judged the
+  utilization band and the aspect ratio, both still met). Every run of
+  release 1.1 so far, tree-1 and tree-2, was built on that outline.
+- electrical: seven load pins of ``net6057`` (a ``BUFx6f`` in SLVT with 44
+  loads over 62 um) at up to 323.6 ps of slew at FF, 319.1 ps at SS and
+  315.7 ps at TT, against the Liberty limit of 320 ps. The closure ECO had
+  read it at 297.5 ps on the first route, given its driver SLVT (288.7 ps,
+  under its margin of 290 ps), and the route of the whole die after the ECO
+  took it to 319.5 ps (own reading at SS, tracks filled). The swap ECO read
+  no slew. The net's wires set it (driver output 64 ps, 102.8 ps of wire
+  delay to the far pins), so no flavor mends it: swapping its one LVT load
+  to RVT gained 0.27 ps (probe).
+
+The other figures of that run: setup +6.9 ps at SS, hold +4.9 ps at FF
+(func and shift); power 43.03 mW at TT on the workload, clock network
+4.19 mW (release 1.0's closed database: 45.40 and 6.45 mW), leakage
+1.297 mW at TT (1.0's closed: 1.283 mW), SRAMs 25.72 mW; core_clk mean
+arrival 280.5 ps at SS (1.0: 384.2 ps), clock skew 101.0 ps, clock slew
+46.8 ps at TT; IR drop 0.94%; 574,037 um of wire; deck 0, router 0.
+
+Route to route: the own readings at SS with the tracks filled, on the route
+before the closure ECO and on the route after it, of every net over 200 ps
+(182 nets in both): the mean moved by +0.2 ps, the worst by +46.8 ps
+(``_021317_``, 244.9 to 291.7 ps), +30.8 (``net6057``) and +29.9 ps
+(``_021229_``, a gate enable, 281.0 to 310.9 ps). Most of the nets over
+260 ps are weak drivers over long spans: ``AO21x1`` gate enables with two
+or three loads over 45 to 77 um (the gates stand at their leaves' centre),
+and ``SDFHx1`` outputs with three or four loads over 57 to 71 um.
+
+What changed for the next run (commit c5756e2):
+
+- The floorplan takes the outline fixed at RTL freeze (``CORE_SITES``,
+  ``CORE_ROWS``) and bounds the utilization of the current netlist
+  (54.26%); check_floorplan checks die and core against the specification
+  (seen to fail on tree-2's floorplan, to pass on release 1.0's).
+- The closure ECO's slew margin is 260 ps (was 290 ps), global routing's
+  repair 20% below the limit (256 ps, was 288 ps). On tree-2's route the
+  ECO with 260 ps swapped 33 drivers to faster flavors and split 12 nets
+  (three register outputs more, and ``net6057``).
+- The swap ECO stops the build when a data pin reads over 315 ps at SS
+  with the tracks filled, since it cannot mend a wire (seen to stop on
+  tree-2's database: seven pins, 316.9 to 319.5 ps).
+
+The leakage ECO on tree-2's database (``make leakage``, 4 threads) ran
+before the failure was read: 30,928 swaps (LVT to RVT 20,045, SLVT to RVT
+9,472, SLVT to LVT 1,411; none undone), leakage at SS 2.526 to 1.491 mW
+(release 1.0: 2.492 to 1.604 mW), setup +3.1 ps at SS and hold +7.8 ps at
+FF with the tracks filled. Its database is not signed off.
+
+The layout of release 1.1 is rebuilt from the floorplan (run tree-3).
