@@ -146,12 +146,16 @@ export ECO_CLOCK_SLEW_PS := 55
 # too: on tree-2, read at SS with the reserved tracks filled, up to 46.8 ps
 # more than on the route before it (net6057: 288.7 ps, under the former
 # margin of 290 ps, then 319.5 ps, and sign-off read 323.6 ps at FF, over
-# the limit). 260 ps leaves room for both.
+# the limit). 260 ps leaves room for both. It applies where the ECO routes
+# the whole die again; a net that keeps its wires is held to
+# ECO_ROUTED_SLEW_PS, and only a pin over that (or a setup, hold or shift
+# miss that needs a cell) makes the ECO change cells.
 export ECO_MAX_SLEW_PS := 260
+export ECO_ROUTED_SLEW_PS := 305
 # buffer that takes the far half of a register's slow net
 export ECO_SPLIT_BUFFER := BUFx4_ASAP7_75t_L
 $(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 FORCE
-	$(call stamp,flow/eco_parasitics.tcl flow/names.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/leakage_common.tcl flow/flavor_mend.tcl flow/eco_shift.tcl flow/eco_flavors.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SWAP_SETUP_PS) $(ECO_CLOCK_SLEW_PS) $(ECO_MAX_SLEW_PS) $(ECO_SPLIT_BUFFER) $(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
+	$(call stamp,flow/eco_parasitics.tcl flow/names.tcl flow/aggressor_parasitics.tcl flow/eco_common.tcl flow/leakage_common.tcl flow/flavor_mend.tcl flow/eco_shift.tcl flow/eco_flavors.tcl flow/eco_func.tcl flow/clock_leaves.tcl $(TIMING_INPUTS) constraints/wte_shift.sdc,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SWAP_SETUP_PS) $(ECO_CLOCK_SLEW_PS) $(ECO_MAX_SLEW_PS) $(ECO_ROUTED_SLEW_PS) $(ECO_SPLIT_BUFFER) $(ECO_VT_SETUP_TARGET) $(ECO_VT_HOLD_TARGET) $(CLOCK_BUFFER) $(NUM_CORES) $(ROUTE_CORES) $(ROUTE_MALLOC),$<)
 
 $(BUILD)/5_3_eco_unrouted.odb: $(STAMPS)/eco.sha256 | $(BUILD)/5_2_route.odb $(ROUTE_MALLOC)
 	$(call run,$(OPENROAD) flow/eco_parasitics.tcl,5_3_eco_parasitics)

@@ -17,29 +17,56 @@ eco_report "func flavors" {slow fast} 0
 set before [eco_snapshot]
 eco_start_routing
 
-# Slew to the Liberty limits, with a margin (ECO_MAX_SLEW_PS). close-1's
-# first sign-off run found one net of 82 loads behind a BUFx10 at 346 ps at
-# SS and 367 ps at FF against 320 ps, which the global route's estimates had
-# kept under the limit; these parasitics read 346.7 ps on it. repair_design
-# judges its own estimates instead of these parasitics: on close-1 it
-# buffered 7 other nets and left this one. Each net with a pin over the
-# margin is therefore split here: a copy of its driver, fed from the same
-# nets, takes the half of its loads on the far side of their longer spread.
-set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
-eco_split_slow_nets eco
-
 # Cells are changed only where the routed database misses, since any change
-# routes the whole die again (eco_route.tcl). A setup miss at SS of no more
-# than ECO_SWAP_SETUP_PS is left to the swap ECO (eco_vt.tcl), which closed
-# close-1b's -17.0 ps with two faster flavors; a hold miss in either corner
-# is repaired here, since flavors mended little of close-1b's hold. Where a
-# repair runs, it repairs to the margins, which cover the estimates of the
-# nets that it makes.
-set_case_analysis 0 [get_ports scan_en]
-set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
-unset_case_analysis [get_ports scan_en]
-set worst_hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
-  [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+# routes the whole die again (eco_route.tcl). The misses are read on these
+# wires first:
+# - slew over ECO_ROUTED_SLEW_PS, the bound for a net that keeps its wires
+#   (the swap ECO stops at 315 ps, and sign-off read 4.5 ps more at FF than
+#   at SS on tree-2's worst net);
+# - a setup miss at SS of more than ECO_SWAP_SETUP_PS, since the swap ECO
+#   (eco_vt.tcl) closes smaller ones with faster flavors (close-1b's
+#   -17.0 ps with two);
+# - a hold miss in either corner, since flavors mended little of close-1b's
+#   hold;
+# - a net that the shift session left without wires (a cell that it
+#   changed).
+proc eco_func_misses {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+  unset_case_analysis [get_ports scan_en]
+  set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
+    [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+  return [list $setup $hold]
+}
+set_max_transition $::env(ECO_ROUTED_SLEW_PS) [current_design]
+set slow_pins [llength [eco_slew_violators]]
+lassign [eco_func_misses] worst_setup worst_hold
+set unrouted [eco_unrouted]
+set reroute [expr {$slow_pins > 0 || $worst_setup < -$::env(ECO_SWAP_SETUP_PS) || $worst_hold < 0 || $unrouted > 0}]
+puts [format "eco func: on the routed wires %d pins over %s ps, setup %.1f ps at SS, hold %.1f ps, %d nets without wires: %s" \
+  $slow_pins $::env(ECO_ROUTED_SLEW_PS) $worst_setup $worst_hold $unrouted \
+  [expr {$reroute ? "cells change and the whole die is routed again" : "no cell changes"}]]
+
+# Slew to the Liberty limits, with a margin (ECO_MAX_SLEW_PS), once the die
+# is routed again. close-1's first sign-off run found one net of 82 loads
+# behind a BUFx10 at 346 ps at SS and 367 ps at FF against 320 ps, which the
+# global route's estimates had kept under the limit; these parasitics read
+# 346.7 ps on it. repair_design judges its own estimates instead of these
+# parasitics: on close-1 it buffered 7 other nets and left this one. Each
+# net with a pin over the margin is therefore split here: a copy of its
+# driver, fed from the same nets, takes the half of its loads on the far
+# side of their longer spread. The margin covers what a new route moves
+# (tree-2: up to +46.8 ps), so it applies only where the die is routed
+# again; a net that keeps its wires is held to ECO_ROUTED_SLEW_PS above.
+if {$reroute} {
+  set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
+  eco_split_slow_nets eco
+}
+
+# A setup miss at SS of no more than ECO_SWAP_SETUP_PS is left to the swap
+# ECO; hold misses are repaired here. Where a repair runs, it repairs to the
+# margins, which cover the estimates of the nets that it makes.
+lassign [eco_func_misses] worst_setup worst_hold
 set repair_setup [expr {$worst_setup < -$::env(ECO_SWAP_SETUP_PS)}]
 set repair_hold [expr {$worst_hold < 0}]
 puts [format "eco func: setup %.1f ps at SS (%s), hold %.1f ps (%s)" $worst_setup \
@@ -61,7 +88,7 @@ if {$repair_hold} {
   set_dont_use [get_lib_cells */HB*]
 }
 eco_report "func repaired" {slow fast} 0
-puts "eco func repaired: [llength [eco_slew_violators]] pins over $::env(ECO_MAX_SLEW_PS) ps"
+puts "eco func repaired: [llength [eco_slew_violators]] pins over [expr {$reroute ? $::env(ECO_MAX_SLEW_PS) : $::env(ECO_ROUTED_SLEW_PS)}] ps"
 
 eco_legalize $before
 eco_end_routing $build/reports/5_3_eco_func_congestion.rpt
