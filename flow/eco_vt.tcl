@@ -266,6 +266,23 @@ if {$mode eq "func"} {
 sta::delays_invalid
 slack_summary "after swaps, $mode" {slow fast}
 
+# Slack. This is the last stage that changes the closed database, and its
+# figures are read with the reserved tracks filled, as the requirements
+# time it: a setup or hold miss at SS or FF in either mode stops the build.
+# The shift session thereby also judges, as a whole, the faster flavors
+# that the closure ECO gave in the functional mode (flow/eco_flavors.tcl),
+# which no session undoes one by one.
+set misses {}
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set slack [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
+    if {$slack < 0} { lappend misses [format "%s %s %.1f ps" $corner [dict get {max setup min hold} $side] $slack] }
+  }
+}
+if {[llength $misses]} {
+  error "eco_vt $mode: slack missed with the reserved tracks filled: [join $misses {, }]"
+}
+
 # Slew. A swap moves no wire, so a data pin whose slew the route after the
 # closure ECO took over the bound cannot be mended here: the stage stops,
 # rather than leave it to sign-off (tree-2: net6057 read 319.5 ps at SS here
