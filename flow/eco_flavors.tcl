@@ -20,9 +20,15 @@ eco_report "func routed" {slow fast} 0
 # flavors leave. On tree-2's route the first form of this session, without
 # them, read setup at -29.6 ps on 8 endpoints and 115 pins over the margin,
 # changed 152 cells and started a route of the whole die. The swaps come
-# before the snapshot, so they route nothing again. Registers keep their
-# flavor here (a faster register also moves hold on its scan hop, which
-# this mode does not time), and their slow nets are split below.
+# before the snapshot, so they route nothing again. In the setup mending
+# registers keep their flavor (a faster register also moves hold on its scan
+# hop, which scan_en held at 0 leaves untimed). The slew mending below runs
+# with scan_en free, so that the scan hops are timed, and a faster driver,
+# a register too, is kept only where the hold of every load pin of its net
+# stays at the target: on tree-3's route the only pins over the bound for
+# a net that keeps its wires were those of one SDFHx1 output, 330.2 ps
+# (284.3 ps in SLVT, its loads' hold 46.9 -> 38.4 ps), which had made the
+# ECO split nets and route the whole die again.
 set ::setup_margin $::env(ECO_VT_SETUP_TARGET)
 set ::hold_margin $::env(ECO_VT_HOLD_TARGET)
 flavor_mend_start
@@ -45,6 +51,20 @@ proc net_load_slew {net} {
   return $worst
 }
 
+# worst hold slack over the load pins of a net (ps)
+proc net_load_hold {net} {
+  set worst 1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF"} continue
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
 proc mend_slew_flavors {} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -60,9 +80,6 @@ proc mend_slew_flavors {} {
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]} continue
-    set clocked 0
-    foreach iterm [$driver getITerms] { if {[$iterm isClocked]} { set clocked 1 } }
-    if {$clocked} continue
     for {set step 0} {$step < 2} {incr step} {
       set slew [net_load_slew $net]
       if {$slew <= $::env(ECO_MAX_SLEW_PS)} break
@@ -72,8 +89,10 @@ proc mend_slew_flavors {} {
       if {$new eq "NULL" || [$new getWidth] != [$master getWidth]} break
       set pins [check_pins $::sta_inst([$driver getName])]
       record_slacks $pins
+      set load_hold [net_load_hold $net]
       $driver swapMaster $new
-      if {[net_load_slew $net] < $slew && [slacks_hold $pins]} {
+      if {[net_load_slew $net] < $slew && [slacks_hold $pins] \
+          && [net_load_hold $net] >= min($::hold_margin, $load_hold)} {
         if {![dict exists $::swaps [$driver getName]]} { dict set ::swaps [$driver getName] [$master getName] }
         incr swapped
         puts [format "eco: net %s: %s to %s, %.1f -> %.1f ps" $name [$master getName] [$new getName] \
