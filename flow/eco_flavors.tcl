@@ -65,6 +65,23 @@ proc net_load_hold {net} {
   return $worst
 }
 
+# The slacks of a trial swap in the slew mending. With scan_en free, the
+# paths from the scan_en port read setup misses at the functional period
+# (tree-3: -90 ps at the test enable pins of a register's leaf), which
+# neither sign-off mode has: the functional mode holds scan_en at 0, and the
+# shift mode runs at 10 ns. Setup with scan_en at 0 met before this step
+# (mend max above), so a pin whose setup already read negative here lies on
+# such a path, and its setup is not judged; the functional session and the
+# swap ECO judge setup again with scan_en at 0. Hold is judged on every pin.
+proc slew_swap_holds {pins} {
+  foreach pin $pins {
+    if {$::original_setup($pin) >= 0 \
+        && [get_property $pin slack_max] < min($::setup_margin, $::original_setup($pin))} { return 0 }
+    if {[get_property $pin slack_min] < min($::hold_margin, $::original_hold($pin))} { return 0 }
+  }
+  return 1
+}
+
 proc mend_slew_flavors {} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -91,7 +108,7 @@ proc mend_slew_flavors {} {
       record_slacks $pins
       set load_hold [net_load_hold $net]
       $driver swapMaster $new
-      if {[net_load_slew $net] < $slew && [slacks_hold $pins] \
+      if {[net_load_slew $net] < $slew && [slew_swap_holds $pins] \
           && [net_load_hold $net] >= min($::hold_margin, $load_hold)} {
         if {![dict exists $::swaps [$driver getName]]} { dict set ::swaps [$driver getName] [$master getName] }
         incr swapped
