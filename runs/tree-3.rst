@@ -1,0 +1,105 @@
+Release 1.1 on the specification's outline (tree-3)
+===================================================
+
+Tree-2's sign-off run failed on the outline and on one net's slew (run
+record tree-2, last section). Tree-3 rebuilds the layout from the
+floorplan with the outline fixed at RTL freeze and the tighter slew
+margins of commit c5756e2; the clock tree, the scan enable tree, the
+repairs and the ECO sessions are tree-2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause on tree-2
+     - change in tree-3
+   * - The floorplan computed the outline from the current netlist, which
+       the assertion gate had changed: die 40,870 um2 against the
+       specification's 40,675 um2.
+     - The outline is taken as 4,471 sites by 597 rows (core 241.434 x
+       161.19 um); the netlist fills it to 54.26%. check_floorplan checks
+       die and core.
+   * - The route after the closure ECO moved slews by up to +46.8 ps at
+       SS; ``net6057`` went from 288.7 ps (under the 290 ps margin) to
+       319.5 ps, and sign-off read 323.6 ps at FF.
+     - Closure ECO margin 260 ps; global routing's repair 20% below the
+       limit (256 ps).
+   * - The swap ECO read no slew.
+     - It stops the build when a data pin reads over 315 ps at SS with the
+       tracks filled.
+
+Clock tree stage
+----------------
+
+``make cts`` (8 threads, 12 min after placement), and ``make clock-report``
+on ``4_cts.odb`` (placement parasitics):
+
+- core_clk mean arrival 320.9 ps at SS over 17,415 registers (265.0 to
+  362.1 ps, spread 97.0 ps), the aim 356.6 ps met (tree-2: 320.1 ps); SRAMs
+  290.0 to 348.2 ps; reg_clk 326.6 ps. Seven cells from the port to every
+  core_clk pin.
+- Clock power at TT on the workload run at gate level on this netlist
+  4.39 mW (tree-2: 4.38 mW) over 1,900 clock cells, of which the 84
+  SLVT root and branch buffers (three of reg_clk's among them) take 1.87 mW.
+- 1,296 leaf buffers (``BUFx2`` to ``BUFx24``), 501 gates with their
+  copies, 4,641 hold cells after the stage's repair (aim at most 5,951).
+- After the tree, setup -14.1 ps at SS and hold -62.3 ps at FF; both met
+  after repair.
+
+Global route
+------------
+
+``make global-route``: no overflow (M2 45.4%, M3 40.2% of the resources
+used), 764,043 um of global route; setup and hold met at SS and FF after
+repair, shift hold -1.7 ps at FF before its repair and met after it;
+109,039 cells besides taps and macros (tree-2: 109,264). The slew repair
+with the 256 ps margin buffered 22 nets with 43 buffers and resized 5
+cells.
+
+Detailed route
+--------------
+
+``make route`` (12 threads): 1 h 35 min of detailed routing (tree-2:
+1 h 42 min), violations 30,834, 4,464, 2,905, 176, 11, 0 over six passes,
+574,056 um of wire, peak 31.8 GB. From the floorplan to the routed
+database took 2 h 5 min (floorplan and power grid 1 min, placement and
+scan 4 min, clock tree stage 12 min, global route 11 min, detailed route
+1 h 38 min).
+
+Closure ECO
+-----------
+
+Read on the routed wires with the reserved tracks filled: shift hold
++0.5 ps at FF (no cell, no flavor needed); functional setup +8.0 ps at
+SS, hold met.
+
+The first run of the functional sessions (commit 7deea10) found one net
+over the bound for a net that keeps its wires (305 ps): ``_003163_``, the
+output of a ``SDFHx1`` in LVT with four loads over 64 um, at 330.2 ps. Since
+registers kept their flavor, the ECO split it and four other nets (31
+cells changed) and began a route of the whole die; it was stopped 20
+minutes in. A probe on the same database read the register in SLVT at
+284.3 ps, its loads' worst hold 46.9 -> 38.4 ps. The slew mending now
+gives registers a faster flavor where every load pin keeps its hold, with
+scan_en free so that the scan hops are timed (commit 9e166b4). Its first
+trial rejected the swap on the test enable pins of the leaf's other
+registers, whose setup from the scan_en port reads -90 ps at the functional
+period with scan_en free (a path that neither sign-off mode has); such
+pins are no longer judged for setup there (commit e61416e).
+
+Run with both (``make finish``, 10 min for the ECO sessions): ten drivers
+to faster flavors for slew (four ``SDFHx1`` among them, ``_003163_`` 330.2
+-> 284.3 ps), no pin over 305 ps, setup +8.0 ps and hold met:
+"every net keeps its wires, no route needed". The closure ECO changed no
+cell, so the second route of the whole die did not run (review finding
+C3).
+
+Swap ECO and finish
+-------------------
+
+Swap ECO (``5_4_vt``, tracks filled): functional setup +8.0 ps at SS, hold
+at FF +0.5 -> +2.5 ps by three slower flavors; the port registers (604)
+stand at most 33.0 ps from the mean arrival of 304.7 ps at SS, so no leaf
+changed; the shift session judged the three swaps and undid none (shift
+hold +2.5 ps at FF); no data pin over 315 ps at SS. ``make finish``: GDS of
+598,410 cell instances of 191 masters, every cut layer's vias present, no
+error. From the restart of the ECO sessions to the GDS: 14 min.
