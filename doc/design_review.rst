@@ -239,14 +239,16 @@ Release 1.1 is not complete; the last column says what has been run so far.
        every run and forces a second whole-die route.
      - The loss is taken up before detailed routing, and two routes are
        budgeted until a run shows the ECO changing nothing.
-     - Global routing repairs setup, and slew to the ECO's margin, with the
-       filled tracks' coupling on M6 and M7 (specification, Timing closure
-       margins). The closure ECO mends by flavour swaps first, changes cells
-       only for what they leave, and skips the whole-die route where no
-       cell changed. Open: on tree-2's route the flavours closed setup and
-       the shift hold, and four slow nets were still split (64 changed
-       cells), so the second whole-die route of the budget runs
-       (runs/tree-2.rst).
+     - Global routing repairs setup, and slew to 256 ps, with the filled
+       tracks' coupling on M6 and M7 (specification, Timing closure
+       margins). The closure ECO mends by flavour swaps first (registers
+       too, for slew, where their loads keep their hold), changes cells
+       only for a miss read on the routed wires, and skips the whole-die
+       route where no cell changed. Tree-2's ECO still split four slow
+       nets and routed the whole die again (runs/tree-2.rst); on tree-3's
+       route it changed no cell: ten faster drivers for slew, setup
+       +8.0 ps at SS, no pin over 305 ps, no second route
+       (runs/tree-3.rst).
    * - C4
      - A gate that drives its registers directly reaches them a stage early,
        so the tree builder pads ahead of the gate with buffers that run every

@@ -239,15 +239,26 @@ that changed the design.
      - 108,382
      - 20,974
 
-   * - tree-2 (release 1.1: SLVT trunk, scan enable tree; routed, closure ECO)
+   * - tree-2 (release 1.1: SLVT trunk, scan enable tree; routed, closure ECO; sign-off failed on the outline and one net's slew)
      - 7d388d3
-     - closure ECO and its route of the whole die (0 violations)
-     - -29.6 (SS, tracks filled, routed); +2.4 after flavours
+     - closure ECO and its route of the whole die (0 violations); sign-off at ea7b407: SIGNOFF FAIL (goals, electrical)
+     - -29.6 (SS, tracks filled, routed); +2.4 after flavours; +6.9 at sign-off
      - -50.9 (routed, tracks filled)
-     - -2.0 (FF, shift, tracks filled); +3.0 after flavours
+     - -2.0 (FF, shift, tracks filled); +3.0 after flavours; +4.9 at sign-off
+     - 0
+     - 0 (router, deck)
+     - 109,264
+     -
+
+   * - tree-3 (release 1.1 on the specification's outline; closure ECO without a cell change)
+     - e61416e
+     - finish, after one detailed route
+     - +8.0 (SS, tracks filled, routed)
+     - 0
+     - +0.5 (FF, tracks filled); +2.5 after the swap ECO
      - 0
      - 0 (router)
-     - 109,264
+     - 109,039 (global route)
      -
 
 Records
@@ -266,3 +277,4 @@ Records
 * :doc:`views-1` (hand-off views and timing reports of the leakage ECO's database)
 * :doc:`tree-1` (release 1.1: release 1.0's clock tree measured, the own tree, scan chains by gate)
 * :doc:`tree-2` (release 1.1: SLVT trunk, scan enable tree, slew repair before routing, an ECO that changes cells only for misses)
+* :doc:`tree-3` (release 1.1 on the specification's outline: an ECO that changed no cell, one detailed route)
