@@ -20,12 +20,13 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
   "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "the leakage-recovery ECO swaps the threshold-voltage flavor of cells in place"
 
-# leakage at TT below that of the closed database (sign-off's power check:
-# 1.2827 mW on close-2b's final database, 1.2825 mW on close-1a's); the bar
-# stands below both
+# leakage at TT below that of the closed database: sign-off's power check
+# read 1.2968 mW on release 1.1's closed database (run tree-3, commit
+# e61416e), so the bar stands below it (release 1.0's was 1.275 mW, below
+# close-2b's 1.2827 mW)
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.275
+max = 1.29
 
 [[mode]]
 name = "func"
