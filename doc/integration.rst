@@ -333,9 +333,10 @@ more. The two clocks are asynchronous. ``core_clk`` enters at the middle of
 the north edge, and its tree is described in the specification, section Clock
 tree. The insertion latency of each clock, its mean arrival at the block's
 clock pins from its port, is written at SS, TT and FF in both modes by
-``make timing-reports``. The figures below are from run views-1, the views
-and timing reports of the hand-off database (the leakage-recovery ECO on
-close-2b); the functional and shift modes give the same arrivals.
+``make timing-reports``. The figures below are from run views-2, the views
+and timing reports of release 1.1's hand-off database (the leakage-recovery
+ECO on run tree-3's closed database); the functional and shift modes give
+the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -346,34 +347,34 @@ close-2b); the functional and shift modes give the same arrivals.
      - latest (ps)
      - clock pins
    * - ``core_clk``, SS
-     - 409.7
-     - 254.6
-     - 456.4
-     - 17,740
+     - 298.6
+     - 204.9
+     - 350.1
+     - 17,924
    * - ``core_clk``, TT
-     - 298.0
-     - 182.6
-     - 337.4
-     - 17,740
+     - 230.6
+     - 160.5
+     - 271.8
+     - 17,924
    * - ``core_clk``, FF
-     - 235.3
-     - 142.2
-     - 273.7
-     - 17,740
+     - 194.6
+     - 137.4
+     - 230.4
+     - 17,924
    * - ``reg_clk``, SS
-     - 428.6
-     - 352.3
-     - 432.5
+     - 318.0
+     - 252.1
+     - 326.7
      - 85
    * - ``reg_clk``, TT
-     - 311.4
-     - 255.6
-     - 314.4
+     - 231.0
+     - 184.6
+     - 236.7
      - 85
    * - ``reg_clk``, FF
-     - 243.3
-     - 199.1
-     - 245.7
+     - 181.5
+     - 146.0
+     - 185.6
      - 85
 
 These arrivals are those of sign-off's timing: the port driven by a
@@ -398,14 +399,14 @@ cover the functional mode.
 
 The Liberty views' clock tree arcs, which a top-level tree builder balances
 against, are shorter, since the views have no driver on the clock pin: for
-the rising edge, ``core_clk`` 250.1 to 357.0 ps at SS and 156.0 to 230.5 ps
-at FF, ``reg_clk`` 360.6 to 378.0 ps at SS and 211.5 to 220.1 ps at FF (run
-views-1).
+the rising edge, ``core_clk`` 195.5 to 300.4 ps at SS and 133.7 to 205.0 ps
+at FF, ``reg_clk`` 246.9 to 279.3 ps at SS and 148.4 to 163.8 ps at FF (run
+views-2; release 1.0's views-1: ``core_clk`` 250.1 to 357.0 ps at SS).
 
 The setup and hold windows of the inputs and the clock-to-output times of
 the outputs below are those of the Liberty views, relative to the rising edge
 at the clock pin, as the worst over the pins of each bus, with the outputs
-at a load of 4 fF (run views-1). A negative setup time means that the input
+at a load of 4 fF (run views-2). A negative setup time means that the input
 may arrive after the edge at the pin, because the registers are clocked
 later. Setup and the latest output are taken at SS, hold and the earliest
 output at FF.
@@ -420,80 +421,91 @@ output at FF.
      - clock to output, FF to SS (ps)
    * - ``fetch_tvalid``
      - ``core_clk``
-     - 64.6
-     - 137.0
+     - 115.4
+     - 87.6
      -
    * - ``fetch_tdata`` (bits 0 to 227)
      - ``core_clk``
-     - -72.4
-     - 136.6
+     - 96.4
+     - 121.1
      -
    * - ``fetch_tdest``
      - ``core_clk``
-     - -92.1
-     - 132.9
+     - -49.9
+     - 118.8
      -
    * - ``fetch_tuser``, ``fetch_tlast``
      - ``core_clk``
-     - -25.7
-     - 110.5
+     - -29.1
+     - 104.3
      -
    * - ``fetch_tready``
      - ``core_clk``
      -
      -
-     - 332.5 to 607.6
+     - 272.4 to 481.6
    * - ``fetch_space``
      - ``core_clk``
      -
      -
-     - 330.1 to 688.9
+     - 248.0 to 632.4
    * - ``pixel_tready``
      - ``core_clk``
-     - 120.6
-     - 123.6
+     - 186.7
+     - 93.7
      -
    * - ``pixel_tdata`` (bits 0 to 29)
      - ``core_clk``
      -
      -
-     - 308.8 to 582.4
+     - 245.0 to 491.8
    * - ``pixel_tvalid``, ``pixel_tuser``, ``pixel_tlast``
      - ``core_clk``
      -
      -
-     - 322.6 to 588.2
+     - 259.7 to 496.6
    * - ``frame_sync``
      - ``core_clk``
-     - -137.5
-     - 128.2
+     - -29.2
+     - 91.1
      -
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
-     - -103.1
-     - 164.8
+     - 2.5
+     - 113.2
      -
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      -
      -
-     - 288.1 to 589.1
+     - 230.5 to 503.4
    * - ``scan_in``
      - ``core_clk``
-     - -55.4
-     - 150.6
+     - 34.4
+     - 118.1
      -
    * - ``scan_out``
      - ``core_clk``
      -
      -
-     - 265.0 to 554.7
+     - 248.8 to 531.9
+
+Release 1.1's clock tree reaches the registers about 110 ps earlier than
+release 1.0's (mean arrival at SS 298.6 against 409.7 ps), so the windows
+at the pin moved by about that much against release 1.0's views: an input
+must arrive earlier before the edge at the pin, and an output comes
+earlier after it. Counted from a launch at the mean arrival, as the port
+budgets are, the time that a bus may take to the pin moved by up to about
+60 ps either way (``fetch_tdata``: 603.7 ps in release 1.0, 546.0 ps now,
+at SS; ``fetch_tvalid``: 466.7 and 527.0 ps); the port budgets of the
+interface specification were met in both releases' sign-off timing.
 
 The ignored bits of the interface (``fetch_tdata`` bits 228 to 255,
 ``reg_wdata`` bits 30 and 31, and the constant ``pixel_tdata`` bits 30 and
 31) and ``scan_en``, which the functional mode holds at 0, have no arc. The
 supply pins ``VDD`` and ``VSS`` appear in the views as inputs without arcs.
-The whole table of each corner, TT included, is in runs/views-1.txt. The
+The whole table of each corner, TT included, is in runs/views-2.txt (release
+1.0's in runs/views-1.txt). The
 views are written by OpenROAD's ``write_timing_model``, one corner a session.
 The kit has one set of extraction rules, so the SPEF files of the three
 corners carry the same parasitics (they differ in their date line only); the
