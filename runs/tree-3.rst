@@ -103,3 +103,68 @@ changed; the shift session judged the three swaps and undid none (shift
 hold +2.5 ps at FF); no data pin over 315 ps at SS. ``make finish``: GDS of
 598,410 cell instances of 191 masters, every cut layer's vias present, no
 error. From the restart of the ECO sessions to the GDS: 14 min.
+
+Clock tree on the closed database
+---------------------------------
+
+``make clock-report CLOCK_REPORT_ODB=build/wte/final.odb`` (extracted
+parasitics, the workload run at gate level on this netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, final database (tree-1's baseline)
+     - tree-3, final database
+     - aim
+   * - core_clk mean arrival at SS
+     - 411.3 ps
+     - 300.8 ps (249.1 to 350.3, spread 101.2)
+     - at most 329.0 ps
+   * - at TT / FF
+     -
+     - 232.2 / 195.8 ps
+     -
+   * - clock power at TT on the workload
+     - 6.44 mW
+     - 4.17 mW (12.0 mW with default activity)
+     - at most 5.0 mW
+   * - hold cells
+     - 11,903
+     - 4,997
+     - at most 5,951
+   * - routed clock wire, core_clk
+     - 61,915 um
+     - 55,681 um over 1,884 nets
+     -
+
+Cells from the port to every register and SRAM clock pin: seven. reg_clk:
+319.8 ps mean at SS (26.1 ps spread). The clock cells: 2 roots, 82 branch
+buffers, 1,296 leaves, 11 stage buffers, 184 gate copies beside the 319
+gates, 6 reg_clk delay buffers.
+
+Sign-off of the closed database
+-------------------------------
+
+``signoff run signoff/wte.toml -j 7 --record`` on tree-3's final database
+(commit e61416e, 38 min): SIGNOFF PASS, 28 checks passed, none failed (not
+applicable: frozen, antenna, rebuilt, levels, faults, record). Setup
++23.4 / +187.8 / +259.9 ps at SS / TT / FF in func; hold +27.1 / +17.0 /
++8.2 ps in func and +20.3 / +17.0 / +8.2 ps in shift. Power at TT on the
+workload 43.03 mW: clock network 4.18 mW, leakage 1.297 mW, SRAMs
+25.72 mW. core_clk mean arrival 279.0 ps at SS, port skew 33.3 ps (0 of 544
+port registers over 47.05 ps), clock slew 46.4 ps at TT, worst data slew
+302.1 ps at SS (297.7 ps at FF). Die 40,674.7 um2 (goal at most 40,675),
+574,056 um of wire, IR drop 0.86%, router, router-rule and deck 0.
+runs/signoff.csv holds this record (commit 09c1b3d), and the leakage ECO's
+goal was set below its leakage (1.29 mW) in the same commit, before the
+ECO's sign-off run (review finding C5).
+
+Leakage ECO
+-----------
+
+``make leakage`` (4 threads, about 50 min): 30,943 swaps (LVT to RVT
+20,091, SLVT to RVT 9,525, SLVT to LVT 1,327; none undone), leakage at SS
+2.526 to 1.492 mW (release 1.0: 2.492 to 1.604 mW); with the tracks filled
+setup +8.0 -> +5.0 ps at SS and hold +2.5 -> +9.7 ps at FF; GDS of 598,410
+cell instances of 200 masters, no error.
