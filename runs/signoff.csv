@@ -23,17 +23,17 @@ wte_eco,bench_layers,4
 wte_eco,bench_one_layer_pixels_per_kcycle,1000
 wte_eco,bench_rate_3to1_pixels_per_kcycle,636
 wte_eco,bench_rate_4to1_pixels_per_kcycle,472
-wte_eco,cell_area_um2,17126.7
+wte_eco,cell_area_um2,16076.7
 wte_eco,core_area_um2,38916.7
 wte_eco,die_area_um2,40674.7
 wte_eco,excepted_endpoints,174
 wte_eco,exceptions,9
 wte_eco,fetch_limited_rate,3000
-wte_eco,hold_slack_ns,0.006737
+wte_eco,hold_slack_ns,0.012665
 wte_eco,max_delays_ns,0.941
 wte_eco,period_ns,0.941
-wte_eco,power_mw,44.8075
-wte_eco,setup_slack_ns,0.005425
-wte_eco,synth_cells,103015
-wte_eco,timed_endpoints,89979
-wte_eco,wire_length_um,559947
+wte_eco,power_mw,42.3051
+wte_eco,setup_slack_ns,0.004607
+wte_eco,synth_cells,103986
+wte_eco,timed_endpoints,90531
+wte_eco,wire_length_um,574056

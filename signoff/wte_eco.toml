@@ -28,6 +28,17 @@ reason = "the leakage-recovery ECO swaps the threshold-voltage flavor of cells i
 figure = "leakage_power_mw"
 max = 1.29
 
+# release 1.1's targets on the hand-off database, at TT on the workload:
+# total power at most 43.5 mW (release 1.0: 44.81 mW) and the clock
+# network at most 5.0 mW (release 1.0: 6.45 mW on its closed database)
+[[goal]]
+figure = "power_mw"
+max = 43.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wte_func.sdc"]

@@ -10,115 +10,102 @@ are programmed as two keyframes over a register port on its own clock, and the
 engine interpolates between them at every frame sync. The block is a flat
 ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 
-![routed layout of run close-2b after the leakage-recovery ECO, the hand-off database (make picture)](doc/layout.png)
+![routed layout of run tree-3 after the leakage-recovery ECO, release 1.1's hand-off database (make picture)](doc/layout.png)
 
-**Release 1.0.** The hand-off database is the leakage-recovery ECO on the
-closed database of run close-2b. Both are signed off: `signoff run --release`
-ends SIGNOFF PASS on `signoff/wte.toml` (the closed database) and on
-`signoff/wte_eco.toml` (the ECO), in func and shift at SS, TT and FF, with
-nothing pending and runs/signoff.csv recorded. The figures below come from
-commits 3c50633 (the ECO's record run) and c8b30e8 (the closed database's);
-the release runs were made at commits 20bcdf3 (`signoff/wte.toml`) and
-09e61e8 (`signoff/wte_eco.toml`), which change no file that sign-off reads
-after 3c50633. The hand-off views and
-timing reports (`make views`, `make timing-reports`) are those of run views-1,
-and the integration notes (doc/integration.rst) give the chip team's figures
-from them. What stays open or unchecked is listed under Open items below.
+**Release 1.1: clock power recovery.** The hand-off database is the
+leakage-recovery ECO on the closed database of run tree-3 (runs/tree-3.rst),
+built by `make` from the flow of commit e61416e (the later commits change
+no flow file). Both are signed off: `signoff run
+--record` ends SIGNOFF PASS on `signoff/wte.toml` (the closed database,
+commit e61416e, 28 checks) and on `signoff/wte_eco.toml` (the ECO, commit
+09c1b3d, 29 checks), in func and shift at SS, TT and FF, with
+runs/signoff.csv recorded and nothing pending. The release runs (`signoff run --release`) of both configurations are
+recorded in runs/tree-3.rst. Release 1.1 keeps
+the RTL's function, the outline, the floorplan and the macros of release
+1.0, and changes the clock tree and everything after it:
 
-Release 1.0 is built by `make` at commit e73f3cb, which also carries its
-own README. Its RTL is frozen at commit f52af85, and the closed database is
-built from it. The RTL of its hand-off database is that RTL with the patch
-eco/rtl_assertions.patch of that commit (`make eco-rtl` there), which starts
-the RTL assertions only once the reset has acted and changes no logic. Run close-1 rebuilt the layout from its
-placement with the closure flow: the clock tree balances reg_clk to
-core_clk and keeps its leaves at their registers, hold is repaired in the
-shift mode as well as the functional one, setup and hold are repaired to
-margins derived in the specification, and an ECO on the routed database
-times every path with the reserved M7 tracks filled, mends slow clock
-leaves and branches and splits nets over the slew margin
-(runs/close-1.rst). Close-1 routed the ECO's nets with every other net held,
-which moved clock trunks and left corner spacing violations against the
-held wires; run close-2 routes the whole die again after the ECO and mends
-what that route leaves by flavor swaps alone: three hold cells and six
-clock leaf buffers of the pixel output and fetch_space registers, for the
-port skew (runs/close-2.rst). The leakage-recovery ECO on that database
-made 29,613 flavor swaps: RVT 90.44% of cells, leakage at TT 1.283 to 1.120
-mW and at SS, 100 C 2.492 to 1.604 mW.
-
-**Release 1.1, in progress: clock power recovery.** Main now builds the
-next release, whose databases are not signed off: release 1.0 at commit
-e73f3cb stays the signed-off hand-off. Release 1.1 keeps the RTL's function,
-the outline, the floorplan, the placement and the macros, and changes the
-clock tree and everything after it:
-
-- The assertion gate now stands in rtl/ (release 1.0's random start seeds 3,
-  6 and 7 failed 36 of 36 bench runs there), and the stages after synthesis
-  are keyed on the synthesized netlist instead of the RTL text.
+- The assertion gate stands in rtl/ (release 1.0's random start seeds 3, 6
+  and 7 failed 36 of 36 bench runs there), and the stages after synthesis
+  are keyed on the synthesized netlist instead of the RTL text. The gate
+  changed ABC's mapping (103,986 cells against 103,015), so the floorplan
+  takes the outline fixed at RTL freeze instead of computing it again
+  (tree-2's sign-off failed on a die of 40,870 um2, runs/tree-2.rst).
 - The clock tree is the flow's own (`flow/clock_tree.tcl`, specification,
   Clock tree): an H-tree trunk in SLVT, one sized leaf level below every
   clock gate, seven cells from the port to every register. The scan chains
   follow the clock gates, and the scan enable is distributed by a tree of
   clusters built at the clock tree stage (`flow/scan_enable.tcl`).
-- Global routing repairs slew and setup with the coupling of the reserved
-  M7 tracks counted, slew to the closure ECO's margin.
-- The closure ECO mends by flavor swaps first and changes cells only for
-  what they leave; where it changes none, the route of the whole die after
-  it is skipped (specification, Timing closure margins).
+- Global routing repairs slew (to 256 ps) and setup with the coupling of the
+  reserved M7 tracks counted.
+- The closure ECO mends by flavor swaps first, registers too for slew, and
+  changes cells only for a miss read on the routed wires; on tree-3 it
+  changed none, so the die was routed once (release 1.0: twice). The swap
+  ECO stops the build on a slack miss or a pin over 315 ps of slew with the
+  tracks filled.
 - `make clock-report` measures a tree on any database, with clock power on
   the workload run at gate level on that database's netlist.
 
-The release 1.1 figures are those of run tree-2, the current build
-(runs/tree-2.rst); run tree-1 was the first build of the own tree.
-
 | figure | release 1.0 | release 1.1 | run |
 |---|---|---|---|
-| clock power at TT on the workload, clock tree stage | 6.67 mW | 4.38 mW | tree-2 (`make clock-report`) |
-| clock power at TT on the workload, final database (1.1: routed, before the closure ECO) | 6.44 mW (own script), 6.45 mW (sign-off) | 4.18 mW (aim 5.0 mW) | tree-2 (`make clock-report`) |
-| core_clk mean arrival at SS, clock tree stage | 445.8 ps | 320.1 ps (aim 356.6) | tree-2 |
-| core_clk mean arrival at SS, final database (1.1: routed, before the closure ECO) | 411.3 ps (own script), 384.2 ps (sign-off) | 302.6 ps (aim 329.0 ps) | tree-2 |
-| earliest to latest arrival at SS, same databases | spread 105.0 ps | 245.1 to 356.6 ps (111.5) | tree-2 |
-| clock buffers, core_clk | 2,486 BUFx12 | 79 trunk in SLVT (46 BUFx12, 22 BUFx16f, 11 BUFx24), 1,285 leaves (BUFx2 to BUFx24), 8 stage buffers, 2 roots | tree-2 |
-| clock gates | 319 ICGx1 | 319 and 189 copies, ICGx1 to ICGx5 | tree-2 |
-| hold cells, clock tree stage | 11,352 | 4,470 | tree-2 |
-| hold cells, final database (1.1: routed, before the closure ECO; aim at most 5,951) | 11,903 | 5,279 | tree-2 |
-| cells besides taps and macros, global route | 117,219 | 109,264 | tree-2 |
-| detailed route, 12 threads | 2 h 29 min, 559,722 um, no violation | 1 h 42 min, 574,055 um, no violation | close-2b, tree-2 |
-| setup and hold after the clock tree stage's repairs | -25.5 / -2.2 ps | 0 / 0 ps | tree-2 |
-| route after the closure ECO, 12 threads | 3 h 47 min | 2 h 13 min, 574,037 um, no violation | close-2, tree-2 |
-| setup at SS / hold at FF, reserved tracks filled, after the swap ECO (own reading) | +12.0 / +2.6 ps | +3.2 / +2.3 ps | close-2b, tree-2 |
-| total power at TT, leakage at TT and at SS 100 C, sign-off figures, rebuild time | 44.81 mW, 1.120 and 1.604 mW (after the leakage ECO) | not yet: leakage ECO and sign-off not run | close-2b |
+| clock network power at TT on the workload, sign-off | 6.45 mW (closed), 6.44 mW (hand-off) | 4.18 mW (closed), 4.17 mW (hand-off; target at most 5.0 mW) | close-2b, 3c50633; tree-3 |
+| total power at TT on the workload, hand-off database, sign-off | 44.81 mW (closed 45.40) | 42.31 mW (closed 43.03; target at most 43.5 mW) | 3c50633; tree-3 |
+| leakage at TT, closed / hand-off, sign-off | 1.283 / 1.120 mW | 1.297 / 1.098 mW | close-2b, 3c50633; tree-3 |
+| leakage at SS, 100 C, closed / hand-off, the leakage ECO's report | 2.492 / 1.604 mW | 2.526 / 1.492 mW | close-2b; tree-3 |
+| core_clk mean arrival at SS, final database, own script (`make clock-report`) | 411.3 ps | 300.8 ps (aim at most 329.0) | tree-1 baseline; tree-3 |
+| same, sign-off's figure | 384.2 ps | 279.0 ps | close-2b; tree-3 |
+| earliest to latest arrival at SS, own script | 105.0 ps | 249.1 to 350.3 ps (101.2) | tree-1 baseline; tree-3 |
+| clock buffers, core_clk | 2,486 BUFx12 and 10 BUFx4 | 2 roots and 82 branch buffers in SLVT (BUFx12, BUFx16f, BUFx24), 1,296 leaves (BUFx2 to BUFx24), 11 stage buffers | tree-1 baseline; tree-3 |
+| clock gates | 319 | 319 and 184 copies, ICGx1 to ICGx5 | tree-3 |
+| hold cells, final database | 11,903 | 4,997 (aim at most 5,951) | tree-1 baseline; tree-3 |
+| cells besides taps and macros, placed (sign-off) | 117,283 | 109,039 | close-2b; tree-3 |
+| setup at SS / hold at FF, closed database, sign-off | +19.2 / +4.9 ps | +23.4 / +8.2 ps | close-2b; tree-3 |
+| setup at SS / hold at FF, hand-off database, sign-off | +5.4 / +6.7 ps | +4.6 / +12.7 ps | 3c50633; tree-3 |
+| wire length, sign-off | 559,947 um | 574,056 um | close-2b; tree-3 |
+| routes of the whole die, detailed routing time on 12 threads | two: 2 h 29 min and 3 h 47 min | one: 1 h 35 min | close-2; tree-3 |
+| rebuild from a clean checkout through both sign-off runs | about 10 h (estimate) | about 4 h 35 min (estimate from the measured stages; not run as one command) | runs/tree-3.rst |
 
-On main, `make signoff` builds release 1.1's databases, which are through
-the closure ECO, its route, the swap ECO and finish, but not through the
-leakage ECO or sign-off, so it is not yet known to pass (Open items). The figures and
-targets below are release 1.0's.
+**Release 1.0.** Release 1.0 is built by `make` at commit e73f3cb, which
+also carries its own README. Its hand-off database is the leakage-recovery
+ECO on the closed database of run close-2b, signed off by `signoff run
+--release` on both configurations (runs at 20bcdf3 and 09e61e8). Its RTL is
+frozen at commit f52af85, and the RTL of its hand-off database is that RTL
+with the patch eco/rtl_assertions.patch of e73f3cb, which starts the RTL
+assertions only once the reset has acted and changes no logic. The
+sections Status and the leakage table below describe how release 1.0 was
+closed (runs/close-1.rst, runs/close-2.rst); release 1.1's runs are
+runs/tree-1.rst to runs/tree-3.rst.
 
 ## Targets and results
 
+Release 1.1's figures; release 1.0's are in the table above and in the
+README of commit e73f3cb.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps, WNS >= 0 | WNS +19.2 ps, TNS 0, extracted | close-2b at c8b30e8 |
-| hold in func at SS, TT and FF | >= 0 | +22.6 / +11.2 / +4.9 ps | close-2b at c8b30e8 |
-| hold in shift at SS, TT and FF | >= 0 | +22.6 / +11.2 / +4.9 ps; route-2 had -195.7 ps at SS | close-2b at c8b30e8 |
-| clock pin slew at TT | <= 60 ps | 49.4 ps worst | close-2b at c8b30e8 |
-| core_clk port skew | <= 47.05 ps | passed (close-2: 50.2 ps at 43 of 543 port registers; the swap ECO's own reading 51.7 -> 41.3 ps) | close-2b at c8b30e8 |
-| throughput, four layers at 1:1, times LAYERS | >= 3,000 | 750 x 4 = 3,000 | close-2b sign-off bench |
-| throughput, one layer at 1:1 | >= 1,000 | 1,000 | close-2b sign-off bench |
+| core clock at SS, 0.63 V, 100 C | 941 ps, WNS >= 0 | WNS +23.4 ps, TNS 0, extracted | tree-3 sign-off at e61416e |
+| hold in func at SS, TT and FF | >= 0 | +27.1 / +17.0 / +8.2 ps | tree-3 sign-off at e61416e |
+| hold in shift at SS, TT and FF | >= 0 | +20.3 / +17.0 / +8.2 ps | tree-3 sign-off at e61416e |
+| clock pin slew at TT | <= 60 ps | 46.4 ps worst | tree-3 sign-off at e61416e |
+| core_clk port skew | <= 47.05 ps | 33.3 ps at SS (0 of 544 port registers over) | tree-3 sign-off at e61416e |
+| throughput, four layers at 1:1, times LAYERS | >= 3,000 | 750 x 4 = 3,000 | tree-3 sign-off bench |
+| throughput, one layer at 1:1 | >= 1,000 | 1,000 | tree-3 sign-off bench |
 | latency, position counter to output register | <= 20 cycles | 17 (RTL assertion) | bench at f52af85 |
 | commit after frame sync | <= 1,000 cycles | 662 worst case | RTL assertion, bench |
-| size | about 50,000 cells; sign-off bar 150,000 | 103,015 synthesized (sign-off's count), 117,283 placed | close-2b at c8b30e8 |
-| utilization at floorplan | 54% | 54.00% (core 241.43 x 161.19 um, own check); 62.4% final (sign-off) | close-2b at c8b30e8 |
-| SLVT share at every stage | <= 32% | 14.63% after synthesis, 10.14% final (own check) | close-2b at c8b30e8 |
-| coverage | lines and branches >= 90% | 100% of lines, 99.7% of branches | close-2b sign-off |
-| routing | no overflow, no DRC violation | no overflow; router 0 violations; sign-off router-rule check of the whole die 0, deck 0 in the drawn windows | close-2b at c8b30e8 |
-| static IR drop per rail | <= 2% | 0.58%, fed over the grid's M9 pins | close-2b at c8b30e8 |
-| power at TT | (reported) | 45.40 mW, leakage 1.283 mW | close-2b at c8b30e8 |
-| timing with the reserved M7 tracks filled | WNS >= 0 | setup +12.0 ps at SS, hold +2.6 ps at FF (own check) | close-2b at c8b30e8 |
-| RVT after the leakage ECO | >= 30% | 90.44% of cells, SLVT 2.97% (own check); leakage at TT 1.283 -> 1.120 mW (sign-off), at SS 2.492 -> 1.604 mW (ECO) | leakage ECO of close-2b, wte_eco sign-off at c83e2f1 |
-| setup and hold of the hand-off database, func and shift | >= 0 | setup +5.4 ps at SS, hold +6.7 ps at FF | wte_eco sign-off at 3c50633 |
-| leakage at TT after the ECO | below the closed database's 1.283 mW (goal bar 1.275 mW) | 1.120 mW | wte_eco sign-off at 3c50633 |
-| hand-off database with the reserved M7 tracks filled | WNS >= 0 | setup +5.0 ps at SS, hold +5.7 ps at FF (own check) | leakage ECO of close-2b |
-| hand-off views | GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes | built (`make views`); reports at SS, TT, FF in both modes agree with sign-off (+5.4 / +6.7 ps) | views-1 at 3c50633 |
+| size | about 50,000 cells; sign-off bar 150,000 | 103,986 synthesized, 98,236 without buffers and ties (sign-off's count), 109,039 placed | tree-3 sign-off at e61416e |
+| outline | the specification's die, 245.754 x 165.51 um | 40,674.7 um2 (sign-off goal at most 40,675); core 241.434 x 161.19 um, 54.26% filled by the netlist (own check) | tree-3 |
+| SLVT share at every stage | <= 32% | 17.07% after synthesis, 12.46% on the closed database, 2.51% after the leakage ECO (own check at every stage) | tree-3 |
+| coverage | lines and branches >= 90% | 100% of lines, 97.9% of branches | tree-3 sign-off |
+| routing | no overflow, no DRC violation | no overflow; router 0 violations; sign-off router-rule check of the whole die 0, deck 0 in the drawn windows | tree-3 sign-off at e61416e |
+| static IR drop per rail | <= 2% | 0.86%, fed over the grid's M9 pins | tree-3 sign-off at e61416e |
+| power at TT, closed database | (reported) | 43.03 mW, clock network 4.18 mW, leakage 1.297 mW | tree-3 sign-off at e61416e |
+| timing with the reserved M7 tracks filled, closed database | WNS >= 0 | setup +8.0 ps at SS, hold +2.5 ps at FF (own check) | tree-3 |
+| RVT after the leakage ECO | >= 30% | 91.99% of cells, SLVT 2.51% (own check); leakage at TT 1.297 -> 1.098 mW (sign-off), at SS 2.526 -> 1.492 mW (the ECO's report) | tree-3 |
+| setup and hold of the hand-off database, func and shift | >= 0 | setup +4.6 ps at SS, hold +12.7 ps at FF (func and shift) | wte_eco sign-off at 09c1b3d |
+| clock network power at TT, hand-off database | <= 5.0 mW | 4.17 mW (closed database: 4.18 mW) | wte_eco sign-off at 09c1b3d |
+| total power at TT, hand-off database | <= 43.5 mW | 42.31 mW (release 1.0: 44.81 mW) | wte_eco sign-off at 09c1b3d |
+| leakage at TT after the ECO | below the closed database's 1.297 mW (goal bar 1.29 mW) | 1.098 mW | wte_eco sign-off at 09c1b3d |
+| hand-off database with the reserved M7 tracks filled | WNS >= 0 | setup +5.0 ps at SS, hold +9.7 ps at FF (own check, `make leakage-checks`) | tree-3 |
+| hand-off views | GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes | built (`make views`); reports at SS, TT, FF in both modes: setup +4.6 ps at SS, hold +12.7 ps at FF | views-2 |
 
 ## RTL freeze
 
@@ -129,8 +116,9 @@ replicas, the entry gates, the nested layer gates; runs/cts-1.rst and
 runs/cts-2.rst) and from the four-state run (the pixel port register in
 reset).
 
-The outline is computed from the frozen netlist at 54% utilization, cells and
-macros over the core, three wide by two high:
+The outline was computed from the frozen netlist at 54% utilization, cells
+and macros over the core, three wide by two high, and the flow takes it as
+fixed (4,471 sites by 597 rows; specification, Floorplan):
 
 | figure | value |
 |---|---|
@@ -213,35 +201,35 @@ frozen on the closed database; runs/close-2.rst).
 
 ## Open items
 
-Release 1.1 is not complete. Open on main:
+Open in release 1.1:
 
-- The closure ECO still changes cells on tree-2's route (runs/tree-2.rst):
-  after flavor swaps took setup at SS from -29.6 to +2.4 ps and 14 of 16
-  slow nets under the 290 ps margin, four nets stay over it (three register
-  outputs, which keep their flavor, and a `BUFx10` with 105 loads at
-  329.4 ps in SLVT) and are split, so the second route of the whole die
-  runs (C3 not yet met). Global routing's slew repair with the filled-track
-  capacitance and a 10% margin did not catch these four. That route ended
-  with no violation in 2 h 13 min (574,037 um).
-- The leakage ECO with its bar set below release 1.1's closed leakage
-  (C5), both sign-off runs with `--record` and
-  `--release`, views, timing reports, the integration notes' clock figures,
-  the clock report on the final database, and `make signoff` from a clean
-  checkout with its time, have not been run for release 1.1.
-- The closure ECO's faster flavors in the functional mode are not judged
-  again in the shift mode (the swap ECO judges its own swaps there): a
-  faster cell on a path that the shift mode also times could lose shift
-  hold unseen until sign-off.
+- `make signoff` was not run from a clean checkout. Its parts were run as
+  the separate commands that it runs, on the databases that its make
+  targets built from committed files in run tree-3: synthesis (5 min, kept
+  from an earlier build since the netlist's key did not change), floorplan
+  to detailed route 2 h 5 min, the closure ECO's sessions 10 min with no
+  route after them, swap ECO and finish 4 min, the leakage ECO 52 min, and
+  the two sign-off runs (38 and 38 min at `-j 7`) beside the own
+  checks. From these, a clean `make signoff` takes about 4 h 35 min, within
+  one working session; that figure is an estimate, not a measured run.
+- The goals of total power (at most 43.5 mW) and clock power (at most
+  5.0 mW) were added to `signoff/wte_eco.toml` after its `--record` run
+  had started; that run's figures (42.31 and 4.17 mW) meet them, and the
+  release run judges them.
+- The closure ECO's faster flavors in the functional mode are judged in the
+  shift mode only as a whole: the swap ECO's shift session stops the build
+  on any shift miss with the tracks filled, but undoes none of them one by
+  one.
+- The closure ECO reads slew at SS with the tracks filled; sign-off read
+  4.5 ps more at FF than at SS on tree-2's worst net, and the bounds (305 ps
+  for a net that keeps its wires, 315 ps after the swap ECO) leave 5 to
+  15 ps for that. Sign-off's worst slew on tree-3 is 302.1 ps at SS.
 - The SLVT trunk costs 0.28 mW of clock power on the workload against
-  tree-1's LVT trunk, for 36 ps less mean insertion.
+  tree-1's LVT trunk, for 36 ps less mean insertion, and the closed database
+  leaks 1.297 mW at TT against release 1.0's 1.283 mW.
 
-These stay open or unchecked in release 1.0:
+These stay open or unchecked from release 1.0:
 
-- `make signoff` was not run from a clean checkout, since a full rebuild
-  takes over 12 hours. It was run as one command on the databases that its
-  make targets had built from committed files (commit 7ee0ffd, 75 min): both
-  sign-off runs ended SIGNOFF PASS (29 and 30 checks, the record among them),
-  every own check passed, and it ended "make signoff passed".
 - The IR check feeds each rail over all the grid's M9 pins, which is
   optimistic beside bumps at a pitch.
 - The crossings check takes `scan_en` as 0, so scan paths between the clocks
@@ -252,12 +240,8 @@ These stay open or unchecked in release 1.0:
   so no test can see it; doc/verification.rst).
 - The bench's rates at steps 3 and 4 (636 and 472 pixels per 1,000 cycles)
   are below the specification's approximate 666 and 499.
-- Synthesis gives 103,015 cells against the plan's estimate of about 50,000
+- Synthesis gives 103,986 cells against the plan's estimate of about 50,000
   (sign-off's bar is 150,000).
-- Release 1.0's frozen RTL, from which its closed database is built, keeps
-  its assertions ungated: from random start seeds 3, 6 and 7 they fire at
-  time 0. The gate is in its ECO's patched RTL only. Release 1.1 moves the
-  gate into rtl/.
 - The views were not read back into a top-level timing run; flat timing
   with the top, crosstalk noise from the top's buses, DRC and LVS in the
   chip, dynamic IR drop and leakage against a chassis budget were not
