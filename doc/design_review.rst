@@ -202,7 +202,7 @@ Review of the release 1.1 plan
 ------------------------------
 
 The plan of release 1.1 (clock power recovery) was reviewed in the same way.
-Release 1.1 is not complete; the last column says what has been run so far.
+The last column names the run or test that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +222,8 @@ Release 1.1 is not complete; the last column says what has been run so far.
      - ``make clock-report``, which runs the workload at gate level on the
        database's own netlist: release 1.0's clock tree database 6.67 mW
        (21.5 mW with every gate open), its final database 6.44 mW (sign-off
-       6.45 mW); the trees of release 1.1 in runs/tree-1.rst and
-       runs/tree-2.rst.
+       6.45 mW); the trees of release 1.1 in runs/tree-1.rst to
+       runs/tree-3.rst (tree-3's hand-off database: 4.17 mW at sign-off).
    * - C2
      - A baseline on release 1.0's final database would mean both whole-die
        routes again, with the router's memory leaving no room for a second
@@ -263,5 +263,7 @@ Release 1.1 is not complete; the last column says what has been run so far.
        that raised leakage could still pass.
      - The bar is set below the sign-off leakage of release 1.1's closed
        database before the ECO's sign-off run.
-     - Open: release 1.1 has no closed database yet (its closure ECO's
-       route runs, runs/tree-2.rst).
+     - Run tree-3: the closed database's sign-off read 1.2968 mW of
+       leakage at TT; the goal was set to 1.29 mW and committed with that
+       run's record (commit 09c1b3d) before the ECO's sign-off run, which
+       read 1.098 mW and passed (runs/tree-3.rst).

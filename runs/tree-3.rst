@@ -168,3 +168,44 @@ Leakage ECO
 2.526 to 1.492 mW (release 1.0: 2.492 to 1.604 mW); with the tracks filled
 setup +8.0 -> +5.0 ps at SS and hold +2.5 -> +9.7 ps at FF; GDS of 598,410
 cell instances of 200 masters, no error.
+
+Sign-off of the hand-off database
+---------------------------------
+
+``signoff run signoff/wte_eco.toml -j 7 --record`` on the leakage ECO's
+database (commit 09c1b3d, 38 min): SIGNOFF PASS, 29 checks passed, none
+failed (not applicable: antenna, rebuilt, levels, faults, record). Frozen
+26 of 26 against the closed database (ports, logic, clock tree, placement,
+pins, outline and every metal and via layer); goals 4 of 4, leakage at TT
+1.098 mW against the bar of 1.29 mW (the closed database: 1.297 mW). Setup
++4.6 ps at SS, hold +12.7 ps at FF in func and shift (the views' timing
+reports of run views-2 give the same); power at TT on the workload
+42.31 mW (release 1.0's hand-off: 44.81 mW), clock network 4.17 mW (6.44
+mW); core_clk mean arrival 278.8 ps at SS, clock slew 45.7 ps at TT.
+
+The goals of total power (at most 43.5 mW) and clock power (at most
+5.0 mW) were added to ``signoff/wte_eco.toml`` after this run had started,
+so it judged the leakage goal only; its figures meet both, and the release
+run below judges them.
+
+Own checks on tree-3's databases (the targets that ``make signoff`` runs,
+run one by one): four-state; random start, 36 of 36 runs; scan shift
+through all eight chains on the final netlist; utilization 54.26%; M7
+tracks; M7 aggressors on the closed database (setup +23.5 -> +8.0 ps at
+SS, hold +4.3 -> +2.5 ps at FF with the tracks filled) and on the ECO's
+(+4.7 -> +5.0 ps, +11.4 -> +9.7 ps); SLVT share 17.07% after synthesis,
+13.35% at placement, 12.48% after the tree, 12.46% on the closed database,
+2.51% after the leakage ECO; RVT 91.99%. All pass.
+
+Rebuild time
+------------
+
+Measured in this run, stage by stage: synthesis 5 min (from the log of the
+build that made the netlist; its key did not change here), floorplan to
+detailed route 2 h 5 min, closure ECO sessions 10 min with no route after
+them, swap ECO and finish 4 min, leakage ECO about 50 min, the two sign-off
+runs 38 min each at ``-j 7`` (``make signoff`` runs them side by side,
+beside the own checks, which took 19 min here). From these, ``make
+signoff`` from a clean checkout would take about 4 h 35 min, against about
+10 hours for release 1.0 (two whole-die routes). It was not run as one
+command.
