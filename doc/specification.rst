@@ -511,23 +511,30 @@ total 35,646 um (34,791 on M6), so the tracks add 0.014 fF per um. The setup
 repair at global route raises the capacitance of M6 and M7 by twice that,
 0.028 fF per um, as the late copy counts the coupling. Hold is repaired
 without it, since the early copy drops the coupling. Slew is repaired there
-with the same capacitance and a margin of 10% below the Liberty limit
-(288 ps), which matches the ECO's slew margin of 290 ps: on tree-1's routed
+with the same capacitance and a margin of 20% below the Liberty limit
+(256 ps), within the ECO's split margin of 260 ps: on tree-1's routed
 database, whose global route repaired slew with the plain capacitance and
-no margin, the ECO found 2,314 pins over its margin.
+no margin, the ECO found 2,314 pins over its margin (then 290 ps). A route
+of the whole die moves a net's slew too: on tree-2, read at SS with the
+tracks filled, up to 46.8 ps over the route before it, which took one net
+from 288.7 ps to 319.5 ps and to 323.6 ps at FF in sign-off.
 
 The ECO mends by flavour swaps first and changes a cell only for what they
 leave, since any cell change routes the whole die again. A hold miss in the
 shift mode is mended by slower flavours on its paths, and setup misses at
-SS and pins over the slew margin by faster ones (a slow net's driver, not a
-register), each to the swap ECO's target of 2 ps and each kept only where
-no pin that it moves falls below that target. Cells are then changed for
-hold under 0 ps in either mode and corner, slew still over its margin, a
-clock pin over its slew bound, or setup at SS more than 10 ps under 0; a
-shallower setup miss is left to the swap ECO, which closed close-1b's
--17.0 ps with two faster flavours. Where no cell changed, the route after
-the ECO is skipped and the routed database goes on to the swap ECO with its
-wires as they are.
+SS and pins over 260 ps of slew by faster ones (for slew a register too,
+where every load pin of its net keeps its hold with the scan hops timed),
+each to the swap ECO's target of 2 ps and each kept only where no pin that
+it moves falls below that target. Cells are then changed only for a miss
+read on the routed wires: hold under 0 ps in either mode and corner, a pin
+over 305 ps of slew, a clock pin over its slew bound, or setup at SS more
+than 10 ps under 0; a shallower setup miss is left to the swap ECO, which
+closed close-1b's -17.0 ps with two faster flavours. Where cells change,
+every net over 260 ps is split too, since the route of the whole die that
+follows moves slews; where none changed, the route is skipped and the
+routed database goes on to the swap ECO with its wires as they are, held
+to 305 ps. The swap ECO stops the build on a pin over 315 ps or a slack
+miss with the tracks filled.
 
 Power grid
 ----------

@@ -15,14 +15,14 @@ ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 **Release 1.1: clock power recovery.** The hand-off database is the
 leakage-recovery ECO on the closed database of run tree-3 (runs/tree-3.rst),
 built by `make` from the flow of commit e61416e (the later commits change
-no flow file). Both are signed off: `signoff run
---record` ends SIGNOFF PASS on `signoff/wte.toml` (the closed database,
+no flow file). Both are signed off: `signoff run --record` ends SIGNOFF PASS on `signoff/wte.toml` (the closed database,
 commit e61416e, 28 checks) and on `signoff/wte_eco.toml` (the ECO, commit
 09c1b3d, 29 checks), in func and shift at SS, TT and FF, with
-runs/signoff.csv recorded and nothing pending. The release runs (`signoff run --release`) of both configurations are
-recorded in runs/tree-3.rst. Release 1.1 keeps
-the RTL's function, the outline, the floorplan and the macros of release
-1.0, and changes the clock tree and everything after it:
+runs/signoff.csv recorded and nothing pending. The release runs
+(`signoff run --release`) of both configurations are recorded in
+runs/tree-3.rst. Release 1.1 keeps the RTL's function, the outline, the
+floorplan and the macros of release 1.0, and changes the clock tree and
+everything after it:
 
 - The assertion gate stands in rtl/ (release 1.0's random start seeds 3, 6
   and 7 failed 36 of 36 bench runs there), and the stages after synthesis
@@ -54,7 +54,7 @@ the RTL's function, the outline, the floorplan and the macros of release
 | core_clk mean arrival at SS, final database, own script (`make clock-report`) | 411.3 ps | 300.8 ps (aim at most 329.0) | tree-1 baseline; tree-3 |
 | same, sign-off's figure | 384.2 ps | 279.0 ps | close-2b; tree-3 |
 | earliest to latest arrival at SS, own script | 105.0 ps | 249.1 to 350.3 ps (101.2) | tree-1 baseline; tree-3 |
-| clock buffers, core_clk | 2,486 BUFx12 and 10 BUFx4 | 2 roots and 82 branch buffers in SLVT (BUFx12, BUFx16f, BUFx24), 1,296 leaves (BUFx2 to BUFx24), 11 stage buffers | tree-1 baseline; tree-3 |
+| clock buffers, core_clk | 2,486 BUFx12 | 2 roots and 82 branch buffers in SLVT (BUFx12, BUFx16f, BUFx24), 1,296 leaves (BUFx2 to BUFx24), 11 stage buffers | tree-1 baseline; tree-3 |
 | clock gates | 319 | 319 and 184 copies, ICGx1 to ICGx5 | tree-3 |
 | hold cells, final database | 11,903 | 4,997 (aim at most 5,951) | tree-1 baseline; tree-3 |
 | cells besides taps and macros, placed (sign-off) | 117,283 | 109,039 | close-2b; tree-3 |
