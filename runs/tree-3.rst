@@ -209,3 +209,18 @@ beside the own checks, which took 19 min here). From these, ``make
 signoff`` from a clean checkout would take about 4 h 35 min, against about
 10 hours for release 1.0 (two whole-die routes). It was not run as one
 command.
+
+Release runs
+------------
+
+``signoff run signoff/wte.toml -j 5 --release`` on the closed database
+(commit 09c1b3d, 51 min): SIGNOFF PASS, 29 checks, the record 21 of 21
+against runs/signoff.csv (not applicable: frozen, antenna, rebuilt, levels,
+faults).
+
+``signoff run signoff/wte_eco.toml -j 8 --release`` on the hand-off
+database (commit dfe84db, with the power goals, 40 min): SIGNOFF PASS, 30
+checks: frozen 26 of 26, the record 21 of 21, goals 6 of 6 (total power
+42.305 mW against at most 43.5 mW, clock network 4.166 mW against at most
+5.0 mW, leakage 1.098 mW against at most 1.29 mW, die, both rates); not
+applicable: antenna, rebuilt, levels, faults.

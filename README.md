@@ -18,9 +18,11 @@ built by `make` from the flow of commit e61416e (the later commits change
 no flow file). Both are signed off: `signoff run --record` ends SIGNOFF PASS on `signoff/wte.toml` (the closed database,
 commit e61416e, 28 checks) and on `signoff/wte_eco.toml` (the ECO, commit
 09c1b3d, 29 checks), in func and shift at SS, TT and FF, with
-runs/signoff.csv recorded and nothing pending. The release runs
-(`signoff run --release`) of both configurations are recorded in
-runs/tree-3.rst. Release 1.1 keeps the RTL's function, the outline, the
+runs/signoff.csv recorded and nothing pending. `signoff run --release`
+then ends SIGNOFF PASS on both: `signoff/wte.toml` at 09c1b3d (29 checks,
+the record 21 of 21) and `signoff/wte_eco.toml` at dfe84db (30 checks,
+frozen 26 of 26, the record 21 of 21, goals 6 of 6 with total power
+42.31 mW and clock power 4.17 mW); runs/tree-3.rst. Release 1.1 keeps the RTL's function, the outline, the
 floorplan and the macros of release 1.0, and changes the clock tree and
 everything after it:
 
@@ -214,8 +216,7 @@ Open in release 1.1:
   one working session; that figure is an estimate, not a measured run.
 - The goals of total power (at most 43.5 mW) and clock power (at most
   5.0 mW) were added to `signoff/wte_eco.toml` after its `--record` run
-  had started; that run's figures (42.31 and 4.17 mW) meet them, and the
-  release run judges them.
+  had started, so they were judged by its release run only (pass).
 - The closure ECO's faster flavors in the functional mode are judged in the
   shift mode only as a whole: the swap ECO's shift session stops the build
   on any shift miss with the tracks filled, but undoes none of them one by
