@@ -511,6 +511,57 @@ The kit has one set of extraction rules, so the SPEF files of the three
 corners carry the same parasitics (they differ in their date line only); the
 corners differ in their cells only.
 
+The views were read back into a top level that holds the block as one
+instance (``make views-readback``), and each port's worst setup and hold
+slack there was compared with the block's own flat timing of the hand-off
+netlist and SPEF at the same corner, under the same port constraints
+counted from the clock at the block's clock pin (run readback-1, on the
+views of run views-2). The views promise more than the block delivers, for
+two causes that the comparison shows:
+
+* ``write_timing_model`` carries none of the constraints' derates into the
+  views. With the derates left out of the flat timing as well, the inputs'
+  setup and hold slacks agree to within 0.05 ps at FF.
+* Each output has one clock-to-output arc, the latest, which the top level
+  reads for the earliest output too. At FF, without derates on either side,
+  the block's own timing brings the earliest output 12 to 25 ps sooner than
+  the view does.
+
+The top level must therefore keep the following margins on the block's
+ports beyond what the views give. They bound the views' optimism found in
+run readback-1 (worst measured in brackets), read with no derate on the
+block's arcs; at FF, derating the view's arcs as the constraints do lowered
+the outputs' optimism and left the inputs' unchanged. ``make
+views-readback`` fails where a port passes them. The clock and reset pins
+are left out of the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup (ps)
+     - input hold (ps)
+     - output setup (ps)
+     - output hold (ps)
+   * - SS
+     - 35 (31.3, ``pixel_tready``)
+     - 30 (24.7, ``scan_in``)
+     - 20 (16.7, ``fetch_space``)
+     - 70 (67.9, ``scan_out``)
+   * - TT
+     - 25 (23.4, ``pixel_tready``)
+     - 20 (18.2, ``scan_in``)
+     - 15 (14.1, ``fetch_space``)
+     - 50 (47.6, ``scan_out``)
+   * - FF
+     - 20 (19.1, ``pixel_tready``)
+     - 15 (14.8, ``scan_in``)
+     - 15 (12.4, ``fetch_space``)
+     - 40 (37.2, ``scan_out``)
+
+The windows and clock-to-output times in the table above are the views'
+own, so they carry the same optimism.
+
 The reset pins have no window. Each reaches only its reset synchronizers, and
 the block bounds that path to one core period.
 
@@ -669,8 +720,10 @@ What was not checked
 --------------------
 
 * Flat timing of the top level with the block. The top level times each copy
-  through its Liberty views, and sign-off compares neither those views with
-  the block's layout nor the budgets of the two levels.
+  through its Liberty views. Sign-off compares neither those views with the
+  block's layout nor the budgets of the two levels; the project's own
+  read-back compares the views with the block's flat timing at its ports
+  only (section Clocks and port timing).
 * Crosstalk noise from the top level's buses on the reserved tracks. The
   reserved-track timing covers delay only, with the coupling grounded and
   scaled, because OpenSTA does no crosstalk analysis.

@@ -121,10 +121,16 @@ Project scripts
      - every third M7 track carries a full-height obstruction, and no
        signal or supply shape of the routed layout, vias included, lies
        within one wire spacing of a reserved track
+   * - ``tests/views_readback``
+     - each port's setup and hold slack through the Liberty views in a top
+       level, against the block's flat timing at SS, TT and FF, within the
+       margins of the integration notes
 
-Each of these was seen to fail on a broken input. ``make signoff`` runs them
+Each of these was seen to fail on a broken input (the views' read-back on a
+fast view that was the slow one, run readback-1). ``make signoff`` runs them
 all on the final database (the Vt mix on every stage's database), the scan
-shift simulation on the final netlist, and then the full sign-off run.
+shift simulation on the final netlist, and then the full sign-off run; the
+views' read-back runs on the views, by ``make views-readback``, outside it.
 
 Coverage
 --------

@@ -279,3 +279,4 @@ Records
 * :doc:`tree-2` (release 1.1: SLVT trunk, scan enable tree, slew repair before routing, an ECO that changes cells only for misses)
 * :doc:`tree-3` (release 1.1 on the specification's outline: an ECO that changed no cell, one detailed route)
 * :doc:`views-2` (hand-off views and timing reports of release 1.1)
+* :doc:`readback-1` (the hand-off views read back into a top level and compared with the block's flat timing)

@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 4
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: four-state random-start scan-shift utilization m7-tracks m7-aggressors signoff
+.PHONY: four-state random-start scan-shift utilization m7-tracks m7-aggressors views-readback signoff
 
 four-state:
 	tests/four_state/run.sh
@@ -22,6 +22,12 @@ utilization: $(BUILD)/1_synth.odb $(BUILD)/final.odb
 
 m7-tracks: $(BUILD)/final.odb
 	ROUTED_ODB=$< $(OPENROAD) tests/check_m7_tracks.tcl
+
+# the Liberty views read back into a top level that holds the block as one
+# instance, each port's slack compared with the block's flat timing at SS, TT
+# and FF (bounds in tests/views_readback/compare.py)
+views-readback: $(foreach corner,slow typical fast,$(BUILD)/views/wte_$(corner).lib) $(BUILD)/views/wte.v
+	VIEWS=$(BUILD)/views tests/views_readback/run.sh
 
 M7_AGGRESSORS_ODB ?= $(BUILD)/final.odb
 m7-aggressors: $(M7_AGGRESSORS_ODB)

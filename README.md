@@ -108,6 +108,7 @@ README of commit e73f3cb.
 | leakage at TT after the ECO | below the closed database's 1.297 mW (goal bar 1.29 mW) | 1.098 mW | wte_eco sign-off at 09c1b3d |
 | hand-off database with the reserved M7 tracks filled | WNS >= 0 | setup +5.0 ps at SS, hold +9.7 ps at FF (own check, `make leakage-checks`) | tree-3 |
 | hand-off views | GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes | built (`make views`); reports at SS, TT, FF in both modes: setup +4.6 ps at SS, hold +12.7 ps at FF | views-2 |
+| hand-off views read back | (no limit given) | each port's slack in a top level through the Liberty view against the block's flat timing: the views are optimistic by up to 31.3 ps (setup) and 67.9 ps (hold) at SS, 19.1 and 37.2 ps at FF; the integration notes give the top level these margins, and `make views-readback` fails past them | readback-1 |
 
 ## RTL freeze
 
@@ -243,10 +244,16 @@ These stay open or unchecked from release 1.0:
   are below the specification's approximate 666 and 499.
 - Synthesis gives 103,986 cells against the plan's estimate of about 50,000
   (sign-off's bar is 150,000).
-- The views were not read back into a top-level timing run; flat timing
-  with the top, crosstalk noise from the top's buses, DRC and LVS in the
-  chip, dynamic IR drop and leakage against a chassis budget were not
-  checked (doc/integration.rst, What was not checked).
+- The Liberty views carry none of the constraints' derates (OpenROAD's
+  `write_timing_model` leaves them out) and one clock-to-output arc an
+  output, which a top level reads for the earliest output too. Read back
+  into a top level, they promise up to 31.3 ps more setup slack and 67.9 ps
+  more hold slack at SS than the block's own flat timing gives (19.1 and
+  37.2 ps at FF; run readback-1). The integration notes give the top level
+  these margins; views that carry the derates were not written.
+- Flat timing with the top, crosstalk noise from the top's buses, DRC and
+  LVS in the chip, dynamic IR drop and leakage against a chassis budget
+  were not checked (doc/integration.rst, What was not checked).
 
 The block is flat, so the check of flat timing across a hierarchy does not
 apply. The SDC sets no limit on clock-path slew, so there is no own check of
@@ -275,6 +282,7 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | `make leakage`, `make leakage-checks` | the leakage-recovery ECO on the closed database, its GDS, and its Vt mix and reserved-track timing |
 | `make views` | hand-off views of the leakage ECO's database: Liberty at SS, TT and FF, SPEF, abstract LEF, GDS, netlist and SDC |
 | `make timing-reports` | SS, TT and FF timing reports of the leakage ECO's database in both modes, with each clock's insertion |
+| `make views-readback` | the Liberty views read back into a top level at SS, TT and FF, each port's setup and hold slack compared with the block's flat timing; fails where a view is more optimistic than the integration notes' margins |
 | `make bench-layers3` | the twelve bench runs at `LAYERS = 3` (outside CI) |
 | `make four-state` | the four-state simulation of the RTL |
 | `make random-start` | every bench run of the RTL from random start seeds 3, 6 and 7 |
