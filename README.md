@@ -229,6 +229,13 @@ Open in release 1.1:
 - The SLVT trunk costs 0.28 mW of clock power on the workload against
   tree-1's LVT trunk, for 36 ps less mean insertion, and the closed database
   leaks 1.297 mW at TT against release 1.0's 1.283 mW.
+- The Liberty views carry none of the constraints' derates (OpenROAD's
+  `write_timing_model` leaves them out) and one clock-to-output arc an
+  output, which a top level reads for the earliest output too. Read back
+  into a top level, they promise up to 31.3 ps more setup slack and 67.9 ps
+  more hold slack at SS than the block's own flat timing gives (19.1 and
+  37.2 ps at FF; run readback-1). The integration notes give the top level
+  these margins; views that carry the derates were not written.
 
 These stay open or unchecked from release 1.0:
 
@@ -244,13 +251,6 @@ These stay open or unchecked from release 1.0:
   are below the specification's approximate 666 and 499.
 - Synthesis gives 103,986 cells against the plan's estimate of about 50,000
   (sign-off's bar is 150,000).
-- The Liberty views carry none of the constraints' derates (OpenROAD's
-  `write_timing_model` leaves them out) and one clock-to-output arc an
-  output, which a top level reads for the earliest output too. Read back
-  into a top level, they promise up to 31.3 ps more setup slack and 67.9 ps
-  more hold slack at SS than the block's own flat timing gives (19.1 and
-  37.2 ps at FF; run readback-1). The integration notes give the top level
-  these margins; views that carry the derates were not written.
 - Flat timing with the top, crosstalk noise from the top's buses, DRC and
   LVS in the chip, dynamic IR drop and leakage against a chassis budget
   were not checked (doc/integration.rst, What was not checked).
