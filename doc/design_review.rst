@@ -248,7 +248,10 @@ The last column names the run or test that covers each finding.
        nets and routed the whole die again (runs/tree-2.rst); on tree-3's
        route it changed no cell: ten faster drivers for slew, setup
        +8.0 ps at SS, no pin over 305 ps, no second route
-       (runs/tree-3.rst).
+       (runs/tree-3.rst). The clean ``make signoff`` of run rebuild-1, on a
+       route that differs from tree-3's, again changed no cell and routed
+       once (3 h 59 min in all), but its sign-off failed on one corner
+       spacing marker that the router missed (runs/rebuild-1.rst).
    * - C4
      - A gate that drives its registers directly reaches them a stage early,
        so the tree builder pads ahead of the gate with buffers that run every

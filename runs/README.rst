@@ -261,6 +261,17 @@ that changed the design.
      - 109,039 (global route)
      -
 
+   * - rebuild-1 (``make signoff`` from a clean checkout, 3 h 59 min; sign-off failed on one routing marker)
+     - 07ace0e
+     - both sign-off runs and the own checks
+     - +10.2 (SS, tracks filled, routed); +35.1 at sign-off
+     - 0
+     - +2.4 (FF, tracks filled); +6.6 at sign-off
+     - 0
+     - 0 (router); 1 corner spacing at sign-off
+     - 109,039
+     -
+
 Records
 -------
 
@@ -279,4 +290,5 @@ Records
 * :doc:`tree-2` (release 1.1: SLVT trunk, scan enable tree, slew repair before routing, an ECO that changes cells only for misses)
 * :doc:`tree-3` (release 1.1 on the specification's outline: an ECO that changed no cell, one detailed route)
 * :doc:`views-2` (hand-off views and timing reports of release 1.1)
+* :doc:`rebuild-1` (``make signoff`` from a clean checkout: 3 h 59 min, SIGNOFF FAIL on one routing marker; the clock tree stage does not repeat)
 * :doc:`readback-1` (the hand-off views read back into a top level and compared with the block's flat timing)

@@ -207,8 +207,10 @@ them, swap ECO and finish 4 min, leakage ECO about 50 min, the two sign-off
 runs 38 min each at ``-j 7`` (``make signoff`` runs them side by side,
 beside the own checks, which took 19 min here). From these, ``make
 signoff`` from a clean checkout would take about 4 h 35 min, against about
-10 hours for release 1.0 (two whole-die routes). It was not run as one
-command.
+10 hours for release 1.0 (two whole-die routes). Run rebuild-1 then ran
+it as one command from a clean checkout of 07ace0e: 3 h 59 min, ending in
+SIGNOFF FAIL on one routing marker of a route that differs from this
+run's (runs/rebuild-1.rst).
 
 Release runs
 ------------

@@ -15,7 +15,9 @@ ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 **Release 1.1: clock power recovery.** The hand-off database is the
 leakage-recovery ECO on the closed database of run tree-3 (runs/tree-3.rst),
 built by `make` from the flow of commit e61416e (the later commits change
-no flow file). Both are signed off: `signoff run --record` ends SIGNOFF PASS on `signoff/wte.toml` (the closed database,
+no flow file). A clean rebuild by the same flow does not give the same
+database byte for byte, and the one made so far failed sign-off on one
+routing marker (run rebuild-1; Open items). Both are signed off: `signoff run --record` ends SIGNOFF PASS on `signoff/wte.toml` (the closed database,
 commit e61416e, 28 checks) and on `signoff/wte_eco.toml` (the ECO, commit
 09c1b3d, 29 checks), in func and shift at SS, TT and FF, with
 runs/signoff.csv recorded and nothing pending. `signoff run --release`
@@ -64,7 +66,7 @@ everything after it:
 | setup at SS / hold at FF, hand-off database, sign-off | +5.4 / +6.7 ps | +4.6 / +12.7 ps | 3c50633; tree-3 |
 | wire length, sign-off | 559,947 um | 574,056 um | close-2b; tree-3 |
 | routes of the whole die, detailed routing time on 12 threads | two: 2 h 29 min and 3 h 47 min | one: 1 h 35 min | close-2; tree-3 |
-| rebuild from a clean checkout through both sign-off runs | about 10 h (estimate) | about 4 h 35 min (estimate from the measured stages; not run as one command) | runs/tree-3.rst |
+| rebuild from a clean checkout through both sign-off runs | about 10 h (estimate) | 3 h 59 min measured (`make signoff` at 07ace0e); it ended in SIGNOFF FAIL on one routing marker, see Open items | rebuild-1 |
 
 **Release 1.0.** Release 1.0 is built by `make` at commit e73f3cb, which
 also carries its own README. Its hand-off database is the leakage-recovery
@@ -206,15 +208,18 @@ frozen on the closed database; runs/close-2.rst).
 
 Open in release 1.1:
 
-- `make signoff` was not run from a clean checkout. Its parts were run as
-  the separate commands that it runs, on the databases that its make
-  targets built from committed files in run tree-3: synthesis (5 min, kept
-  from an earlier build since the netlist's key did not change), floorplan
-  to detailed route 2 h 5 min, the closure ECO's sessions 10 min with no
-  route after them, swap ECO and finish 4 min, the leakage ECO 52 min, and
-  the two sign-off runs (38 and 38 min at `-j 7`) beside the own
-  checks. From these, a clean `make signoff` takes about 4 h 35 min, within
-  one working session; that figure is an estimate, not a measured run.
+- `make signoff` from a clean checkout of 07ace0e (run rebuild-1) took
+  3 h 59 min and failed: both sign-off runs ended SIGNOFF FAIL on `routing`
+  alone, with one M3 corner spacing marker (`_011133_` and
+  `scan_enable_0_761_net`) that the detailed router's own count missed;
+  every other check, the record among them, and every own check passed.
+  The rebuild is not tree-3's database: the clock tree stage visits the
+  gates in the order of their OpenDB handles, which follows memory
+  addresses, so every stage from the clock tree on differs in detail from
+  run to run. Release 1.1 remains tree-3's signed-off database. Not yet
+  done: visiting the gates by name, a stage after detailed routing that
+  runs the router's own DRC over the die and routes the nets of each
+  marker again, and a second clean `make signoff`.
 - The goals of total power (at most 43.5 mW) and clock power (at most
   5.0 mW) were added to `signoff/wte_eco.toml` after its `--record` run
   had started, so they were judged by its release run only (pass).
