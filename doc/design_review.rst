@@ -251,7 +251,9 @@ The last column names the run or test that covers each finding.
        (runs/tree-3.rst). The clean ``make signoff`` of run rebuild-1, on a
        route that differs from tree-3's, again changed no cell and routed
        once (3 h 59 min in all), but its sign-off failed on one corner
-       spacing marker that the router missed (runs/rebuild-1.rst).
+       spacing marker that the router missed (runs/rebuild-1.rst). The
+       clock tree stage now repeats exactly (runs/repeat-1.rst); a clean
+       rebuild of that tree has not been run.
    * - C4
      - A gate that drives its registers directly reaches them a stage early,
        so the tree builder pads ahead of the gate with buffers that run every

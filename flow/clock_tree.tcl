@@ -133,7 +133,11 @@ proc build_clock_tree {port} {
   lassign [tree_sinks $root_net] free_sinks gates
   set leaves 0
   set clones 0
-  foreach gate [lsort $gates] {
+  # Gates are visited by name: a handle's text is its address in memory, so
+  # an order by handle would change the clones' names and places, and every
+  # stage after, from one run to the next.
+  set by_name [lsort -index 0 [lmap gate $gates { list [$gate getName] $gate }]]
+  foreach gate [lmap pair $by_name { lindex $pair 1 }] {
     set gated [[$gate findITerm GCLK] getNet]
     set gate_leaves [tree_level $gated [lindex [tree_sinks $gated] 0] $leaf_master \
       $::env(CTS_CLUSTER_SIZE) $leaf_span clock_leaf]

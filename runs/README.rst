@@ -272,6 +272,17 @@ that changed the design.
      - 109,039
      -
 
+   * - repeat-1 (gates visited by name; two runs from one placement give byte-identical clock tree and global route databases)
+     - the commit that adds this record
+     - global route, twice
+     - met (no negative slack at SS or FF)
+     - 0
+     - met (no negative slack at SS or FF)
+     - 0
+     -
+     - 109,032
+     -
+
 Records
 -------
 
@@ -292,3 +303,4 @@ Records
 * :doc:`views-2` (hand-off views and timing reports of release 1.1)
 * :doc:`rebuild-1` (``make signoff`` from a clean checkout: 3 h 59 min, SIGNOFF FAIL on one routing marker; the clock tree stage does not repeat)
 * :doc:`readback-1` (the hand-off views read back into a top level and compared with the block's flat timing)
+* :doc:`repeat-1` (the clock tree stage repeats byte for byte; the router's checker and an attempt to route one marker's net again)

@@ -122,4 +122,5 @@ runs of that record pass. Left for the next run, in this order: gates
 visited by name in the clock tree stage, so that a rebuild repeats; a stage
 after detailed routing that runs ``drt::check_drc`` over the die and routes
 the nets of each marker again, stopping the build if one is left; then
-``make signoff`` from a clean checkout again.
+``make signoff`` from a clean checkout again. The first is done and the
+second found not to be possible with this router (run repeat-1).

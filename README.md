@@ -14,10 +14,13 @@ ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 
 **Release 1.1: clock power recovery.** The hand-off database is the
 leakage-recovery ECO on the closed database of run tree-3 (runs/tree-3.rst),
-built by `make` from the flow of commit e61416e (the later commits change
-no flow file). A clean rebuild by the same flow does not give the same
-database byte for byte, and the one made so far failed sign-off on one
-routing marker (run rebuild-1; Open items). Both are signed off: `signoff run --record` ends SIGNOFF PASS on `signoff/wte.toml` (the closed database,
+built by `make` from the flow of commit e61416e (the commits after it up
+to 635ecbd change no flow file). A clean rebuild by that flow does not give
+the same database byte for byte, and the one made so far failed sign-off
+on one routing marker (run rebuild-1; Open items). The commits after
+635ecbd make the clock tree stage repeat exactly, which changes the tree's
+details from tree-3's: the database that `make` builds from them has not
+been routed or signed off (run repeat-1; Open items). Both are signed off: `signoff run --record` ends SIGNOFF PASS on `signoff/wte.toml` (the closed database,
 commit e61416e, 28 checks) and on `signoff/wte_eco.toml` (the ECO, commit
 09c1b3d, 29 checks), in func and shift at SS, TT and FF, with
 runs/signoff.csv recorded and nothing pending. `signoff run --release`
@@ -216,10 +219,17 @@ Open in release 1.1:
   The rebuild is not tree-3's database: the clock tree stage visits the
   gates in the order of their OpenDB handles, which follows memory
   addresses, so every stage from the clock tree on differs in detail from
-  run to run. Release 1.1 remains tree-3's signed-off database. Not yet
-  done: visiting the gates by name, a stage after detailed routing that
-  runs the router's own DRC over the die and routes the nets of each
-  marker again, and a second clean `make signoff`.
+  run to run. Release 1.1 remains tree-3's signed-off database.
+  The stage now visits the gates by name, and two runs of it from the same
+  placement give byte-identical databases (run repeat-1); this tree has
+  not been routed or signed off, so `make` on this commit builds a
+  database that differs from tree-3's and whose sign-off is not known.
+  A second clean `make signoff` (about 4 hours) is not yet run. No stage
+  checks the detailed route for markers that the router missed: the
+  router's checker run over the die reports 909 markers on rebuild-1's
+  route, most of them false at its own tiles' edges, where sign-off
+  reports one, and the router cannot route the nets of one marker again
+  without routing the whole die (run repeat-1).
 - The goals of total power (at most 43.5 mW) and clock power (at most
   5.0 mW) were added to `signoff/wte_eco.toml` after its `--record` run
   had started, so they were judged by its release run only (pass).
