@@ -14,9 +14,10 @@ Two items left open by run rebuild-1, on its build folder (a clean clone of
   ran ``make cts`` and then ``make global-route`` with this commit's flow,
   side by side at the Makefile's 8 threads each, and the databases were
   compared by SHA-256.
+* ``make clock-report`` on the first copy's clock tree database.
 * ``drt::check_drc`` (the detailed router's own checker) on rebuild-1's
-  databases, each in a session of its own on an otherwise idle machine:
-  a 15 x 12 um box around the marker that sign-off found, on
+  databases, each in a session of its own (the three box checks side by
+  side, the whole-die check alone on the machine): a 15 x 12 um box around the marker that sign-off found, on
   ``5_2_route.odb``, ``5_3_eco.odb`` and ``5_4_vt.odb`` (1 thread each);
   and the whole die of ``5_2_route.odb`` (245.754 x 165.510 um) as twenty
   boxes of 51 x 51 um at a pitch of 50 um, in one session at 8 threads.
@@ -36,7 +37,14 @@ on core_clk, the same counts as tree-3 and rebuild-1; shift hold repaired
 to 0.0 ps at SS and FF). Its
 tree differs from tree-3's and rebuild-1's only in the order in which
 the gates were visited, so the clones' names and places differ; no
-layout from this tree has been routed or signed off. The global route
+layout from this tree has been routed or signed off.
+
+``make clock-report`` on the first copy's ``4_cts.odb`` gives, line for
+line, the same report as tree-3's clock tree database (only the
+database's path differs), though the two databases differ byte for byte:
+core_clk's mean arrival at SS 320.9 ps over 17,415 registers (265.0 to
+362.1 ps), clock power at TT on the workload 4.390 mW (12.319 mW with
+default activity), 4,641 hold cells. The global route
 of the two copies is compared below.
 
 The marker is the detailed route's own: the 15 x 12 um box finds the one
