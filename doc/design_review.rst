@@ -252,8 +252,12 @@ The last column names the run or test that covers each finding.
        route that differs from tree-3's, again changed no cell and routed
        once (3 h 59 min in all), but its sign-off failed on one corner
        spacing marker that the router missed (runs/rebuild-1.rst). The
-       clock tree stage now repeats exactly (runs/repeat-1.rst); a clean
-       rebuild of that tree has not been run.
+       clock tree stage now repeats exactly (runs/repeat-1.rst). The clean
+       ``make signoff SIGNOFF_FLAGS=--release`` of run rebuild-2 at
+       3a9db06 changed no cell in the closure ECO, routed the die once and
+       ended SIGNOFF PASS on both configurations in 4 h 25 min
+       (runs/rebuild-2.rst); no stage checks the route for a marker that
+       the router missed (README, Open items).
    * - C4
      - A gate that drives its registers directly reaches them a stage early,
        so the tree builder pads ahead of the gate with buffers that run every

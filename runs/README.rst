@@ -283,6 +283,17 @@ that changed the design.
      - 109,032
      -
 
+   * - rebuild-2 (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, 4 h 25 min; SIGNOFF PASS on both configurations)
+     - 3a9db06
+     - both sign-off runs and the own checks
+     - +12.5 (SS, tracks filled, routed); +23.1 at sign-off, +4.7 on the hand-off database
+     - 0
+     - +3.4 (FF, tracks filled); +6.4 at sign-off, +12.7 on the hand-off database
+     - 0
+     - 0 (router); 0 at sign-off
+     - 109,032
+     -
+
 Records
 -------
 
@@ -304,3 +315,4 @@ Records
 * :doc:`rebuild-1` (``make signoff`` from a clean checkout: 3 h 59 min, SIGNOFF FAIL on one routing marker; the clock tree stage does not repeat)
 * :doc:`readback-1` (the hand-off views read back into a top level and compared with the block's flat timing)
 * :doc:`repeat-1` (the clock tree stage repeats byte for byte; the router's checker and an attempt to route one marker's net again)
+* :doc:`rebuild-2` (``make signoff`` with ``--release`` from a clean checkout: 4 h 25 min, SIGNOFF PASS on both configurations; release 1.1's hand-off by ``make``)

@@ -10,24 +10,27 @@ are programmed as two keyframes over a register port on its own clock, and the
 engine interpolates between them at every frame sync. The block is a flat
 ASAP7 design at 1.0625 GHz (941 ps) with eight SRAM macros.
 
-![routed layout of run tree-3 after the leakage-recovery ECO, release 1.1's hand-off database (make picture)](doc/layout.png)
+![routed layout of release 1.1's hand-off database, the leakage-recovery ECO of run rebuild-2 (make picture)](doc/layout.png)
 
-**Release 1.1: clock power recovery.** The hand-off database is the
-leakage-recovery ECO on the closed database of run tree-3 (runs/tree-3.rst),
-built by `make` from the flow of commit e61416e (the commits after it up
-to 635ecbd change no flow file). A clean rebuild by that flow does not give
-the same database byte for byte, and the one made so far failed sign-off
-on one routing marker (run rebuild-1; Open items). The commits after
-635ecbd make the clock tree stage repeat exactly, which changes the tree's
-details from tree-3's: the database that `make` builds from them has not
-been routed or signed off (run repeat-1; Open items). Both are signed off: `signoff run --record` ends SIGNOFF PASS on `signoff/wte.toml` (the closed database,
-commit e61416e, 28 checks) and on `signoff/wte_eco.toml` (the ECO, commit
-09c1b3d, 29 checks), in func and shift at SS, TT and FF, with
-runs/signoff.csv recorded and nothing pending. `signoff run --release`
-then ends SIGNOFF PASS on both: `signoff/wte.toml` at 09c1b3d (29 checks,
-the record 21 of 21) and `signoff/wte_eco.toml` at dfe84db (30 checks,
-frozen 26 of 26, the record 21 of 21, goals 6 of 6 with total power
-42.31 mW and clock power 4.17 mW); runs/tree-3.rst. Release 1.1 keeps the RTL's function, the outline, the
+**Release 1.1: clock power recovery.** The hand-off database is the one
+that `make` builds from commit 3a9db06 (the commits after it change no
+flow file): the leakage-recovery ECO on the closed database of the same
+build. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+3a9db06, build folder empty, ended `make signoff passed` after 4 h 25 min
+(run rebuild-2, runs/rebuild-2.rst): `signoff run --release` ends SIGNOFF
+PASS on `signoff/wte.toml` (the closed database, 29 checks, the record 21
+of 21) and on `signoff/wte_eco.toml` (the ECO, 30 checks, frozen 26 of 26,
+the record 21 of 21, goals 6 of 6 with total power 42.30 mW and clock
+power 4.16 mW), in func and shift at SS, TT and FF, with nothing pending,
+and every own check passes. The record in runs/signoff.csv was written by
+the `--record` runs on the databases of run tree-3 (runs/tree-3.rst), built
+from the flow of commit e61416e, whose clock tree stage visited the gates
+in an order that changed from run to run; those databases also passed
+`--record` (closed at e61416e, ECO at 09c1b3d) and `--release` (09c1b3d,
+dfe84db). The figures below are tree-3's unless a row names rebuild-2;
+rebuild-2 differs from tree-3 in detail and meets its record on both
+configurations (runs/rebuild-2.rst compares them).
+Release 1.1 keeps the RTL's function, the outline, the
 floorplan and the macros of release 1.0, and changes the clock tree and
 everything after it:
 
@@ -69,7 +72,7 @@ everything after it:
 | setup at SS / hold at FF, hand-off database, sign-off | +5.4 / +6.7 ps | +4.6 / +12.7 ps | 3c50633; tree-3 |
 | wire length, sign-off | 559,947 um | 574,056 um | close-2b; tree-3 |
 | routes of the whole die, detailed routing time on 12 threads | two: 2 h 29 min and 3 h 47 min | one: 1 h 35 min | close-2; tree-3 |
-| rebuild from a clean checkout through both sign-off runs | about 10 h (estimate) | 3 h 59 min measured (`make signoff` at 07ace0e); it ended in SIGNOFF FAIL on one routing marker, see Open items | rebuild-1 |
+| rebuild from a clean checkout through both sign-off runs | about 10 h (estimate) | 4 h 25 min measured, `make signoff SIGNOFF_FLAGS=--release` at 3a9db06, SIGNOFF PASS on both configurations (rebuild-1 at 07ace0e: 3 h 59 min, SIGNOFF FAIL on one routing marker) | rebuild-2; rebuild-1 |
 
 **Release 1.0.** Release 1.0 is built by `make` at commit e73f3cb, which
 also carries its own README. Its hand-off database is the leakage-recovery
@@ -211,25 +214,17 @@ frozen on the closed database; runs/close-2.rst).
 
 Open in release 1.1:
 
-- `make signoff` from a clean checkout of 07ace0e (run rebuild-1) took
-  3 h 59 min and failed: both sign-off runs ended SIGNOFF FAIL on `routing`
-  alone, with one M3 corner spacing marker (`_011133_` and
-  `scan_enable_0_761_net`) that the detailed router's own count missed;
-  every other check, the record among them, and every own check passed.
-  The rebuild is not tree-3's database: the clock tree stage visits the
-  gates in the order of their OpenDB handles, which follows memory
-  addresses, so every stage from the clock tree on differs in detail from
-  run to run. Release 1.1 remains tree-3's signed-off database.
-  The stage now visits the gates by name, and two runs of it from the same
-  placement give byte-identical databases (run repeat-1); this tree has
-  not been routed or signed off, so `make` on this commit builds a
-  database that differs from tree-3's and whose sign-off is not known.
-  A second clean `make signoff` (about 4 hours) is not yet run. No stage
-  checks the detailed route for markers that the router missed: the
-  router's checker run over the die reports 909 markers on rebuild-1's
-  route, most of them false at its own tiles' edges, where sign-off
-  reports one, and the router cannot route the nets of one marker again
-  without routing the whole die (run repeat-1).
+- No stage checks the detailed route for markers that the router missed.
+  Run rebuild-1 (a clean checkout of 07ace0e, whose clock tree stage
+  visited the gates in an order that changed from run to run) ended
+  SIGNOFF FAIL on one M3 corner spacing marker that the router's own count
+  missed; the route of the repeated tree (rebuild-2) has none. The router's
+  checker run over the die reports 909 markers on rebuild-1's route, most
+  of them false at its own tiles' edges, where sign-off reports one, and
+  the router cannot route the nets of one marker again without routing the
+  whole die (run repeat-1). A change that alters the route (a new tree or
+  netlist) can therefore still meet such a marker at sign-off, at the cost
+  of another whole-die route.
 - The goals of total power (at most 43.5 mW) and clock power (at most
   5.0 mW) were added to `signoff/wte_eco.toml` after its `--record` run
   had started, so they were judged by its release run only (pass).
@@ -293,7 +288,7 @@ keeps its memory within the machine (runs/drt-memory.rst).
 | `make ci-floorplan` | the floorplan and scan target check |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, fill and GDS |
 | `make eco` | ECO on the routed database in both modes, timed with the reserved M7 tracks filled: flavor swaps first, cell changes for what they leave, the detailed route of the whole die again only where a cell changed, and the timing ECO by flavor swaps |
-| `make signoff` | every stage through the GDS and the leakage-recovery ECO, then the full `signoff run` of both configurations beside the project's own checks; fails unless both end SIGNOFF PASS and every check passes |
+| `make signoff` | every stage through the GDS and the leakage-recovery ECO, then the full `signoff run` of both configurations beside the project's own checks; fails unless both end SIGNOFF PASS and every check passes; `SIGNOFF_FLAGS=--release` makes them release runs (4 h 25 min from an empty build folder, run rebuild-2) |
 | `make leakage`, `make leakage-checks` | the leakage-recovery ECO on the closed database, its GDS, and its Vt mix and reserved-track timing |
 | `make views` | hand-off views of the leakage ECO's database: Liberty at SS, TT and FF, SPEF, abstract LEF, GDS, netlist and SDC |
 | `make timing-reports` | SS, TT and FF timing reports of the leakage ECO's database in both modes, with each clock's insertion |
