@@ -338,6 +338,15 @@ and timing reports of release 1.1's hand-off database (the leakage-recovery
 ECO on run tree-3's closed database); the functional and shift modes give
 the same arrivals.
 
+The database that ``make`` builds from a clean checkout (run rebuild-2,
+commit 3a9db06) differs from tree-3's in detail. Its views and reports
+(run views-3, runs/views-3.txt) give ``core_clk`` a mean arrival of 297.4 /
+229.6 / 193.6 ps at SS / TT / FF and ``reg_clk`` 318.3 / 231.3 / 181.7 ps.
+Against the port figures of views-2 below, the largest change in the top
+level's disfavour is ``fetch_tvalid``'s setup time at SS, 9.0 ps longer
+(124.4 ps), then ``fetch_tready``'s earliest output at SS, 8.9 ps earlier
+(452.2 ps); every other figure moved by at most 7.3 ps that way.
+
 .. list-table::
    :header-rows: 1
 
@@ -558,6 +567,13 @@ are left out of the comparison.
      - 15 (14.8, ``scan_in``)
      - 15 (12.4, ``fetch_space``)
      - 40 (37.2, ``scan_out``)
+
+On the views of the database that ``make`` builds (run views-3), the
+read-back gives SS 31.4 / 25.3 / 16.2 / 68.1 ps, TT 23.6 / 18.7 / 13.7 /
+47.6 ps and FF 19.2 / 15.1 / 12.0 / 37.3 ps in the order of the table: the
+input hold of ``scan_in[5]`` at FF is 0.1 ps over its margin of 15 ps, and
+``make views-readback`` fails there. This is an open miss; a top level that
+reads those views keeps at least 15.1 ps on ``scan_in`` hold at FF.
 
 The windows and clock-to-output times in the table above are the views'
 own, so they carry the same optimism.

@@ -22,7 +22,8 @@ PASS on `signoff/wte.toml` (the closed database, 29 checks, the record 21
 of 21) and on `signoff/wte_eco.toml` (the ECO, 30 checks, frozen 26 of 26,
 the record 21 of 21, goals 6 of 6 with total power 42.30 mW and clock
 power 4.16 mW), in func and shift at SS, TT and FF, with nothing pending,
-and every own check passes. The record in runs/signoff.csv was written by
+and every own check that `make signoff` runs passes (the read-back of its
+views does not: Open items). The record in runs/signoff.csv was written by
 the `--record` runs on the databases of run tree-3 (runs/tree-3.rst), built
 from the flow of commit e61416e, whose clock tree stage visited the gates
 in an order that changed from run to run; those databases also passed
@@ -117,6 +118,7 @@ README of commit e73f3cb.
 | hand-off database with the reserved M7 tracks filled | WNS >= 0 | setup +5.0 ps at SS, hold +9.7 ps at FF (own check, `make leakage-checks`) | tree-3 |
 | hand-off views | GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes | built (`make views`); reports at SS, TT, FF in both modes: setup +4.6 ps at SS, hold +12.7 ps at FF | views-2 |
 | hand-off views read back | (no limit given) | each port's slack in a top level through the Liberty view against the block's flat timing: the views are optimistic by up to 31.3 ps (setup) and 67.9 ps (hold) at SS, 19.1 and 37.2 ps at FF; the integration notes give the top level these margins, and `make views-readback` fails past them | readback-1 |
+| hand-off views read back, the database that `make` builds | the integration notes' margins | FAIL by 0.1 ps: input hold at FF 15.1 ps optimistic at `scan_in[5]` against 15 ps; every other port and corner within its margin | views-3 |
 
 ## RTL freeze
 
@@ -225,6 +227,12 @@ Open in release 1.1:
   whole die (run repeat-1). A change that alters the route (a new tree or
   netlist) can therefore still meet such a marker at sign-off, at the cost
   of another whole-die route.
+- `make views-readback` fails on the views of the database that `make`
+  builds (run views-3, on rebuild-2's hand-off): at FF the view's input
+  hold at `scan_in[5]` is 15.1 ps optimistic against the integration notes'
+  margin of 15 ps (readback-1 on tree-3's views: 14.8 ps). Every other
+  port and corner is within its margin. The margins stand as written; the
+  integration notes give the figure.
 - The goals of total power (at most 43.5 mW) and clock power (at most
   5.0 mW) were added to `signoff/wte_eco.toml` after its `--record` run
   had started, so they were judged by its release run only (pass).
