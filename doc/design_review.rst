@@ -152,9 +152,10 @@ Second review
      - After a layer's last beat of a frame, the reader may continue with the
        next frame's beats, which need a parameter set that does not exist
        yet. They back up into the skid buffer and block every layer.
-     - The fetch contract makes the reader wait eight cycles after a layer's
-       last beat of a frame and then send only while its bit is high. The
-       write side holds the bit low until it has the next parameter set.
+     - The fetch contract lets the reader transfer a layer's next frame from
+       the 8th core_clk rising edge after its last beat of a frame, and then
+       only while its bit is high. The write side holds the bit low until it
+       has the next parameter set.
      - test=frames
    * - S3
      - high

@@ -328,15 +328,15 @@ close-1 and close-2 repair against the same parasitics.
 Clocks and port timing
 ----------------------
 
-``core_clk`` must have a period of 941 ps or more and ``reg_clk`` of 10 ns or
-more. The two clocks are asynchronous. ``core_clk`` enters at the middle of
-the north edge, and its tree is described in the specification, section Clock
-tree. The insertion latency of each clock, its mean arrival at the block's
-clock pins from its port, is written at SS, TT and FF in both modes by
-``make timing-reports``. The figures below are from run views-2, the views
-and timing reports of release 1.1's hand-off database (the leakage-recovery
-ECO on run tree-3's closed database); the functional and shift modes give
-the same arrivals.
+``core_clk`` must have a period of 941 ps or more, and ``reg_clk`` of 10 ns or
+more and at least six ``core_clk`` periods. The two clocks are asynchronous.
+``core_clk`` enters at the middle of the north edge, and its tree is described
+in the specification, section Clock tree. The insertion latency of each clock,
+its mean arrival at the block's clock pins from its port, is written at SS, TT
+and FF in both modes by ``make timing-reports``. The figures below are from
+run views-2, the views and timing reports of release 1.1's hand-off database
+(the leakage-recovery ECO on run tree-3's closed database); the functional and
+shift modes give the same arrivals.
 
 The database that ``make`` builds from a clean checkout (run rebuild-2,
 commit 3a9db06) differs from tree-3's in detail. Its views and reports
@@ -630,8 +630,9 @@ of one to four consecutive beats to one layer, and in summary it:
 2. sends, within 64 cycles, to a layer that has its bit high and still has
    beats of the current frame, and never waits on a layer whose bit is low
    while such a layer exists,
-3. waits at least eight cycles after the last beat of a layer's frame before
-   it sends that layer's next frame.
+3. transfers the first beat of a layer's next frame no earlier than the 8th
+   ``core_clk`` rising edge after the last beat of its frame, and then only
+   by rule 1.
 
 Under these rules ``fetch_tready`` stays high except in reset. A reader that
 breaks rule 1 or 3 loses no beat, but may find ``fetch_tready`` low and stall
@@ -640,7 +641,10 @@ every layer.
 The lines and columns to send for each layer follow from the formulas of the
 specification, section Fetch geometry. A controller can also read them from
 the fetch geometry registers once the commit has finished (interface
-specification, section Registers) and program the reader from them.
+specification, section Registers) and program the reader from them. No port
+shows whether a frame sync gave a new parameter set. The reader learns it,
+and each layer's lines, from the controller, which reads OVERRUN and the
+fetch geometry registers.
 
 Frame sync and the display pipe
 -------------------------------

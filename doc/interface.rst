@@ -254,8 +254,9 @@ layer. The reader obeys these rules:
 2. Whenever a layer that still has beats of the current frame to send has its
    bit high, the reader sends to such a layer within 64 cycles. It never waits
    on a layer whose bit is low while another such layer has its bit high.
-3. After the last beat of a layer's frame, the reader waits at least eight
-   cycles before it sends that layer's next frame, and then only by rule 1.
+3. The first beat of a layer's next frame is transferred no earlier than the
+   8th core_clk rising edge after the last beat of its frame, and then only
+   by rule 1.
 
 Apart from these rules the order of layers and runs is free. Under them every
 beat is accepted in the cycle it is presented, so ``fetch_tready`` stays high
@@ -266,7 +267,9 @@ may wait for ever if the output needs words of another layer.
 
 ``fetch_space[n]`` is low while layer ``n`` waits for its next parameter set,
 including every cycle from reset until the first parameter set after it that
-gives the layer fetch lines.
+gives the layer fetch lines. It falls at the latest at the second core_clk
+rising edge after the transfer of a frame's last beat, and stays low until the
+layer takes its next parameter set.
 
 Pixel stream
 ------------
@@ -285,9 +288,11 @@ copied into the working registers, the arm bit is cleared and the progress is
 set to 0. The keyframe unit then computes the parameter set of every layer
 from the working registers and the progress, and advances the progress by the
 transition rate. The parameter set is complete within 1,000 cycles of the
-pulse. The next output frame starts when it is complete and the previous frame
-has been issued. With every layer idle, its first pixel is valid within 1,024
-cycles of the pulse.
+pulse, and the ``fetch_space`` bit of a layer that waits for it rises within
+1,003 cycles of the pulse. The next output frame starts when it is complete
+and the previous frame has been issued. With every layer idle and every
+earlier frame taken by the display pipe, its first pixel is valid within
+1,024 cycles of the pulse.
 
 A frame sync that arrives while the previous parameter set has not yet been
 taken by the read side and by the write side of every layer, including while
@@ -303,9 +308,9 @@ The port is a four-phase handshake on reg_clk. The controller raises
 them until ``reg_ack`` is high. The block performs the access in core_clk and
 raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is
 high. The controller then lowers ``reg_req``, and the block lowers ``reg_ack``.
-The next request may be raised once ``reg_ack`` is low. ``reg_ack`` rises four
-to five reg_clk cycles after ``reg_req`` and falls two cycles after ``reg_req``
-falls.
+The next request may be raised once ``reg_ack`` is low. Counted from the
+reg_clk rising edge at which the controller changes ``reg_req``, ``reg_ack``
+rises four to five cycles later and falls two cycles later.
 
 Registers
 ~~~~~~~~~
@@ -330,7 +335,7 @@ into the working registers at a frame sync after the arm bit is set. Layer
    * - 0x001
      - STATUS
      - ro
-     - bit 0 armed, bit 1 commit busy, bit 2 output frame in progress, bits 7:4 fetch error of layers 3 to 0 (writing 1 clears a bit), bits 26:16 progress
+     - bit 0 armed, bit 1 commit busy, bit 2 output frame in progress (from the frame's start until its last pixel is issued), bits 7:4 fetch error of layers 3 to 0 (writing 1 clears a bit), bits 26:16 progress
    * - 0x002
      - OVERRUN
      - ro
@@ -354,7 +359,7 @@ into the working registers at a frame sync after the arm bit is set. Layer
    * - 0x012
      - TRANSITION
      - shadow
-     - bits 10:0 progress step per frame (0 to 1024)
+     - bits 10:0 progress step per frame (0 to 1024, a value above 1024 acts as 1024)
    * - 0x013
      - LAYER_ENABLE
      - shadow
@@ -398,7 +403,7 @@ into the working registers at a frame sync after the arm bit is set. Layer
    * - 0x0A
      - WIPE
      - shadow
-     - bits 10:0 gain, bit 16 direction, bit 17 enable
+     - bits 10:0 gain (a value above 1024 acts as 1024), bit 16 direction, bit 17 enable
    * - 0x10 to 0x1A
      - working copies of 0x00 to 0x0A
      - ro
@@ -429,8 +434,10 @@ into the working registers at a frame sync after the arm bit is set. Layer
      - bits 12:0 crop x, bits 28:16 crop y, as interpolated for the frame
 
 The fetch geometry registers (0x20 to 0x25) show the most recent parameter set
-once it is complete, and read 0 for a layer that is idle in that frame. While
-STATUS bit 1 is set, each of them returns either its old or its new value.
+once it is complete. Registers 0x20 to 0x24 read 0 for a layer that is idle in
+that frame, and FETCH_ORIGIN shows the interpolated crop position in every
+frame. While STATUS bit 1 is set, each of them returns either its old or its
+new value.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -466,7 +473,7 @@ core reset, and ``reg_ack`` is low during either reset.
    * - core_rst_n
      - 8 core_clk cycles and 3 reg_clk cycles
      - from the first core_clk rising edge after the fall, and reg_ack from the
-       third reg_clk rising edge
+       first reg_clk rising edge
      - fetch_tready from the 4th to the 8th core_clk rising edge after the rise
    * - reg_rst_n
      - 4 reg_clk cycles
@@ -478,17 +485,18 @@ The logic behind the ports in the core domain is reset from the second rising
 edge after the fall, so no transfer completes at an edge where that logic is in reset. A beat
 or pixel that completes at the first edge is lost in the reset.
 
-A core reset clears the layers, the FIFOs, the output buffer, every register
-of the register file and the progress, and ends any output frame. Registers
-behind a closed clock gate are cleared too, because every gate is open during
-reset. After the reset no pixel is sent until a parameter set is complete, and
-``fetch_space`` stays low until then. A core reset during a register access
-lowers ``reg_ack`` if it was high. If ``reg_req`` is still high when the reset
-ends, the access is performed again on the reset registers and acknowledged. A
-request lowered at least one reg_clk period before ``core_rst_n`` rises is not
-performed again, and one lowered later may be. During a core reset the
-controller may lower an unacknowledged request and raise the next one in the
-following reg_clk cycle.
+A core reset clears the layers, the FIFOs, the output buffer, every register of
+the register file and the progress, and ends any output frame. Registers behind
+a closed clock gate are cleared too, because every gate is open during reset.
+After the reset no pixel is sent until a parameter set is complete, and
+``fetch_space`` stays low until then. A ``frame_sync`` pulse sampled before the
+4th core_clk rising edge after ``core_rst_n`` rises is ignored, and one sampled
+from the 8th on is taken. A core reset during a register access lowers ``reg_ack`` if it
+was high. If ``reg_req`` is still high when the reset ends, the access is
+performed again on the reset registers and acknowledged. A request lowered at
+least one reg_clk period before ``core_rst_n`` rises is not performed again,
+and one lowered later may be. During a core reset the controller may lower an
+unacknowledged request and raise the next one in the following reg_clk cycle.
 
 A register port reset clears the request capture, the acknowledge and the read
 data register. The core domain sees the request fall, lowers its acknowledge,

@@ -160,7 +160,7 @@ pixel is the product of key alpha, fade ``f`` and wipe factor ``g``::
 
 The soft-edge wipe is evaluated at the output column ``c``. With the wipe
 disabled ``g = 1024``. With it enabled, the wipe gain ``gain`` (0 to 1024,
-alpha per pixel) and the direction bit ``dir``::
+alpha per pixel, a value above 1024 acts as 1024) and the direction bit ``dir``::
 
     dx = dir ? (edge - c) : (c - edge)
     g  = min(max(dx * gain, 0), 1024)
@@ -202,10 +202,15 @@ the source words that the pixel needs and the output buffer has room. With
 clock, that is 750 pixels per 1,000 cycles at four layers and 1,000 with one
 layer. Above a horizontal step of about 2.3 every output pixel needs a new word
 of its layer, and reads and writes share the single SRAM port, so one layer at
-4:1 reaches about half a pixel per clock (868, 666 and 499 pixels per 1,000
-cycles at steps of 2.3, 3 and 4). At most one read starts for each layer in any
-two consecutive cycles, so that its writes always get a port slot. The
-testbench prints the rates at 3:1 and 4:1.
+4:1 reaches about half a pixel per clock. Counted from the first pixel of a
+frame's second line to the first pixel of its last line, on a raster at least
+384 pixels wide, one layer reaches at least 850, 650 and 490 pixels per 1,000
+cycles at steps of 2.3, 3 and 4 while the reader starts a run of one to four
+beats whenever the layer's ``fetch_space`` bit is high and the display never
+holds ``pixel_tready`` low. A reader that acts on the bit later, as the
+interface specification allows (section Fetch space contract), gets less. At
+most one read starts for each layer in any two consecutive cycles, so that its
+writes always get a port slot. The testbench prints the rates at 3:1 and 4:1.
 
 Latency
 ~~~~~~~

@@ -317,3 +317,4 @@ Records
 * :doc:`repeat-1` (the clock tree stage repeats byte for byte; the router's checker and an attempt to route one marker's net again)
 * :doc:`rebuild-2` (``make signoff`` with ``--release`` from a clean checkout: 4 h 25 min, SIGNOFF PASS on both configurations; release 1.1's hand-off by ``make``)
 * :doc:`views-3` (views, timing reports and read-back of the database that ``make`` builds: read-back fails by 0.1 ps at FF on ``scan_in`` hold)
+* :doc:`rates-1` (one layer's rate at steps of 2.3, 3 and 4 against the reader's lag and the raster width, on a copy of the bench)
