@@ -206,11 +206,12 @@ of its layer, and reads and writes share the single SRAM port, so one layer at
 frame's second line to the first pixel of its last line, on a raster at least
 384 pixels wide, one layer reaches at least 850, 650 and 490 pixels per 1,000
 cycles at steps of 2.3, 3 and 4 while the reader starts a run of one to four
-beats whenever the layer's ``fetch_space`` bit is high and the display never
-holds ``pixel_tready`` low. A reader that acts on the bit later, as the
-interface specification allows (section Fetch space contract), gets less. At
-most one read starts for each layer in any two consecutive cycles, so that its
-writes always get a port slot. The testbench prints the rates at 3:1 and 4:1.
+beats whenever the layer's ``fetch_space`` bit is high and none while it is
+low, and the display never holds ``pixel_tready`` low. A reader that acts on
+the bit later, as the interface specification allows (section Fetch space
+contract), gets less. At most one read starts for each layer in any two
+consecutive cycles, so that its writes always get a port slot. The testbench
+prints the rates at 3:1 and 4:1.
 
 Latency
 ~~~~~~~

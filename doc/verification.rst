@@ -241,9 +241,9 @@ The scaled rates are counted as in the specification, section Throughput, on
 the bench's raster of 192 by 6 pixels. The bench's reader acts on
 ``fetch_space`` up to four cycles late, so these rates lie below the
 specification's bound, which is given for a reader that starts a run whenever
-the bit is high and for a raster at least 384 pixels wide. No run of the bench
-uses such a reader. Run rates-1 measured the rate against the reader's lag and
-the width on a copy of the bench.
+the bit is high and none while it is low, and for a raster at least 384
+pixels wide. No run of the bench uses such a reader. Run rates-1 measured the
+rate against the reader's lag and the width on a copy of the bench.
 
 At three layers and 1:1 the fetch stream and the SRAM ports are used in full,
 which is the case of design review R10, and the output still keeps one pixel

@@ -27,7 +27,8 @@ Results
 -------
 
 Pixels per 1,000 cycles at steps of 2.3 / 3 / 4. A lag of 0 means the
-reader starts a run at the first edge at which the bit is high.
+reader starts a run at the first edge at which the bit is high and none
+while it is low.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +112,9 @@ A raster 960 by 5 with lag 0 and runs of four gave 869 / 666 / 499.
 The rate is set by the reader's lag far more than by the width or the run
 length. With lag 0 every run length from one to four gives at least 852 /
 654 / 490 at widths from 384 to 1,920. The specification now states a bound
-of 850, 650 and 490 for a reader that starts a run whenever the bit is high,
-on a raster at least 384 pixels wide. At 192 pixels step 2.3 stays below
-850 with any reader measured.
+of 850, 650 and 490 for a reader that starts a run whenever the bit is high
+and none while it is low, on a raster at least 384 pixels wide. At 192
+pixels step 2.3 stays below 850 with any reader measured.
 
 Still open
 ----------

@@ -268,12 +268,13 @@ These stay open or unchecked from release 1.0:
 - No committed test checks the specification's rates at steps of 2.3, 3
   and 4 (at least 850, 650 and 490 pixels per 1,000 cycles over the lines
   between a frame's first and last, for a reader that starts a run whenever
-  the layer's `fetch_space` bit is high, on a raster at least 384 pixels
-  wide). The bench counts on that basis but its reader acts on the bit up to
-  four cycles late, on a raster 192 pixels wide, and gives 636 and 472 at
-  steps 3 and 4. A copy of the bench met the bound at widths 384 to 1,920
-  with every run length (run rates-1). A reader that acts four cycles late,
-  as the fetch space contract allows, gets 777, 595 and 432 at 960 pixels.
+  the layer's `fetch_space` bit is high and none while it is low, on a raster
+  at least 384 pixels wide). The bench counts on that basis but its reader
+  acts on the bit up to four cycles late, on a raster 192 pixels wide, and
+  gives 636 and 472 at steps 3 and 4. A copy of the bench met the bound at
+  widths 384 to 1,920 with every run length (run rates-1). A reader that acts
+  four cycles late, as the fetch space contract allows, gets 777, 595 and 432
+  at 960 pixels.
 - Synthesis gives 103,986 cells against the plan's estimate of about 50,000
   (sign-off's bar is 150,000).
 - Flat timing with the top, crosstalk noise from the top's buses, DRC and
